@@ -14,8 +14,8 @@ export OPENROAD_EXE = /usr/local/bin/laypnr
 export PNR_TOOL = laypnr
 
 # equivalence of a netlist (the first word) with the RTL, in the folder of the second
-EQCHECK_COMMAND = cd $(PROJECT_ROOT) && tools/eqcheck.sh
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_COMMAND = cd $(PROJECT_ROOT) && tools/eqcheck.sh
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
 
 # simulator: the kit's cell models for the clock gate, the bench's own sram models
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -52,5 +52,5 @@ $(SYNTH_NETLIST): $(PROJECT_ROOT)/design.json $(addprefix $(PROJECT_ROOT)/,$(SYN
 synth: $(SYNTH_NETLIST)
 
 equivalence: $(SYNTH_NETLIST)
-	$(EQCHECK_COMMAND) $(EQCHECK_NETLIST) build/equivalence
+	$(EQUIVALENCE_COMMAND) $(EQUIVALENCE_NETLIST) build/equivalence
 endif
