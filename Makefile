@@ -58,7 +58,7 @@ placed-netlist: layout-place
 	  $(NETSIM_LAYOUT) $(abspath scripts/write_netlist.tcl)
 
 placed-equivalence: placed-netlist
-	$(EQCHECK_COMMAND) $(abspath $(PLACED_NETLIST)) build/ci/equivalence
+	$(EQUIVALENCE_COMMAND) $(abspath $(PLACED_NETLIST)) build/ci/equivalence
 
 early: layout-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
