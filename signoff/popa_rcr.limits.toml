@@ -13,8 +13,10 @@ ir_drop_pct = 1.6
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
+# The kit's density rules are global to a die, and one of their layers, TopMetal2, is the chip's.
+# They are judged on the chip. The block holds its own layers to them with its own density check.
 [decks]
-density = true
+density = false
 
 # core clock
 [[timing.clock]]
@@ -91,3 +93,9 @@ max = 100
 [[goal]]
 figure = "bench_max_pilot_gap_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 3,399.36 x 2,460.78 um, 52% placeable utilization at placement
+[[goal]]
+figure = "die_area_um2"
+min = 8364000
+max = 8366000
