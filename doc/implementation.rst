@@ -1,7 +1,7 @@
 Popa-RCR implementation plan
 ============================
 
-The block is one flat macro of 3,422 x 2,461 um. Twelve soft-symbol banks and
+The block is one flat macro of 3,399.36 x 2,460.78 um, fixed at the RTL freeze. Twelve soft-symbol banks and
 the carrier table take 72% of the die, so the floorplan follows them: four
 columns of three banks, two channels between facing pin edges, a west column
 for the ingress and the signal processing, and an east band for the egress.
@@ -74,27 +74,27 @@ so that every pin edge is a vertical edge facing a channel.
      - Width (um)
      - Contents
    * - West column
-     - 476.8
+     - 472.9
      - Ingress pins, carrier table (336.5 um wide, pins east, south end),
        parser, table control, estimator, frequency loop, lanes
    * - Bank column 1
      - 646.7
      - Banks 0, 2, 4, pins east
    * - Channel 1
-     - 145.2
+     - 138.6
      - Bank interfaces 0 to 5, accumulator, MBIST controller, TAP, scan
        and TAP pins at its south end
    * - Bank columns 2 and 3
-     - 1,293.4
+     - 1,293.3
      - Banks 1, 3, 5 (pins west) and 6, 8, 10 (pins east), back to back
    * - Channel 2
-     - 145.2
+     - 138.1
      - Bank interfaces 6 to 11, egress FIFO
    * - Bank column 4
      - 646.7
      - Banks 7, 9, 11, pins west
    * - East band
-     - 63.5
+     - 63.1
      - Egress registers and pins
 
 A bank column is the bank width plus a 10 um halo on each side. The two banks
@@ -104,20 +104,31 @@ corridor is a hard placement blockage that carries wires only. A 20 um strip
 beside every pin edge is limited to 50% density and holds the read-data
 capture registers and the hold delay cells of the macro inputs.
 
-The outline is derived from the netlist in ``flow/floorplan.tcl``:
+The outline was derived from the synthesized netlist and fixed at the RTL
+freeze. Its boxes are committed as numbers in the flow settings (``DIE_AREA``
+0 0 3399.36 2460.78, ``CORE_AREA`` 2.40 3.78 3396.96 2457.00), the floorplan
+script builds them as they stand, and the floorplan check fails on any other
+outline. The derivation, with the figures of the frozen netlist (floorplan step
+of run clean-1, the same in release-1):
 
 1. The standard-cell area is taken with every flop at its scan twin
-   (825,583 um2 for the netlist of run place-2).
+   (5,511 scan flops, 798,911 um2).
 2. It is multiplied by the growth through placement and repair, 1.075, read
    from the first placed run, and divided by the placeable utilization, 52%,
-   which gives the row area that the cells need.
-3. The core height is three bank heights, two corridors and two supply-bar
-   zones of 32 um (2,452.6 um). The width is that row area plus the area that
-   the table blocks, divided by the row height, plus four bank columns.
+   which gives the row area that the cells need (1,651,595 um2).
+3. The core height is three bank heights (784.48 um), two corridors and two
+   supply-bar zones of 34.02 um (32 um snapped to the row), 2,453.22 um. The
+   width is that row area plus the 274,389 um2 that the table blocks, divided
+   by the 2,385.18 um of rows, plus four bank columns of 646.70 um, which is
+   3,394.56 um.
+4. The core is inset by a 2 um margin snapped to the site (2.40 um) and the
+   row (3.78 um), which gives the die of 3,399.36 x 2,460.78 um (aspect 1.38).
 
-This gives a die of 3,422.4 x 2,460.8 um (aspect 1.39). Run place-2 measured
-52.00% placeable utilization (886,480 um2 of cells over 1,704,715 um2 of
-rows). Placeable utilization is the standard-cell area (fill, decap and taps
+The floorplan step still prints the outline that the current netlist would
+give, for comparison only.
+
+The placed design of clean-1 measured 52.01% placeable utilization (858,084 um2
+of cells over 1,649,760 um2 of rows, ``make layout-check``). Placeable utilization is the standard-cell area (fill, decap and taps
 excluded) over the row area that the macros, their halos and the blockages
 leave. Sign-off's own figure counts the macros over the whole core.
 

@@ -32,9 +32,12 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/popa_rcr.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # floorplan
-# the stock step starts from the planned die, which floorplan.tcl then sizes to the netlist
-export DIE_AREA = 0 0 3430 2450
-export CORE_AREA = 10.08 7.56 3419.52 2442.44
+# The outline was fixed at the RTL freeze (its derivation from the synthesized area, the placeable
+# utilization and the bank columns is in the implementation notes, Floorplan). The core is inset by
+# CORE_MARGIN snapped to the site (2.40 um) and the row (3.78 um); floorplan.tcl and the floorplan
+# check hold both boxes.
+export DIE_AREA = 0 0 3399.36 2460.78
+export CORE_AREA = 2.40 3.78 3396.96 2457.00
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export PLACEABLE_UTILIZATION = 52
 # placed cell area over the synthesized scan netlist's, from the first placed run (port and repair buffers)
@@ -87,7 +90,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export CLOCK_GATE_SPREAD = 800
 # the library's fanout limit of 8 binds the leaves of the tree too
 export CTS_CLUSTER_SIZE = 8
-# leaf clusters stay well inside the 145 um channels
+# leaf clusters stay well inside the 139 um channels
 export CTS_CLUSTER_DIAMETER = 60
 # buffers only, so that the balancing step can walk every tree as a chain of buffers
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

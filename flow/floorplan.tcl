@@ -61,22 +61,33 @@ set core_width [snap_up [expr {($placeable + $table_blocked) / $rows_height + 4 
 
 set margin_x [snap_up $::env(CORE_MARGIN) $site_width]
 set margin_y [snap_up $::env(CORE_MARGIN) $row_height]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set derived_die [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
 
 puts "floorplan: cell area with $flop_count scan flops [format %.0f $cell_area] um2"
 puts "floorplan: placeable rows [format %.0f $cell_area] x $growth after placement / [format %.2f $utilization] = [format %.0f $placeable] um2"
 puts "floorplan: rows 3 x [format %.2f $bank_height] + 2 x $corridor = [format %.2f $rows_height] um high, core [format %.2f $core_height] um with the supply bars"
 puts "floorplan: core width ([format %.0f $placeable] + [format %.0f $table_blocked]) / [format %.2f $rows_height] + 4 x [format %.2f $column_width] = [format %.2f $core_width] um"
-puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.3f [expr {$die_width / $die_height}]]"
+puts "floorplan: this netlist would give a die of [format %.2f [lindex $derived_die 2]] x [format %.2f [lindex $derived_die 3]] um"
+
+# The outline was fixed at the RTL freeze and is taken as committed (DIE_AREA, CORE_AREA), whatever
+# the netlist gives; the figures above are for comparison only.
+set die_area $::env(DIE_AREA)
+set core_area $::env(CORE_AREA)
+if {[llength $die_area] != 4 || [llength $core_area] != 4} {
+  error "floorplan: DIE_AREA and CORE_AREA must each be four numbers"
+}
+set core_width [expr {[lindex $core_area 2] - [lindex $core_area 0]}]
+set core_height [expr {[lindex $core_area 3] - [lindex $core_area 1]}]
+if {abs($core_height - ($rows_height + 2 * $bar_zone)) > 0.001} {
+  error "floorplan: the committed core is [format %.2f $core_height] um high, but the bank rows and supply bars need [format %.2f [expr {$rows_height + 2 * $bar_zone}]] um"
+}
+puts "floorplan: die [format %.2f [lindex $die_area 2]] x [format %.2f [lindex $die_area 3]] um (committed), aspect [format %.3f [expr {[lindex $die_area 2] / [lindex $die_area 3]}]]"
 
 if {$core_width - 4 * $column_width - $table_width - $halo < 4 * $::env(LOGIC_REGION_MIN)} {
   error "floorplan: the logic regions would be narrower than $::env(LOGIC_REGION_MIN) um"
 }
 
-initialize_floorplan -site [$site getName] \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site [$site getName] -die_area $die_area -core_area $core_area
 
 # no rows under the supply bars along the north and south edges
 set core [$block getCoreArea]

@@ -56,6 +56,22 @@ proc corners {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# outline as committed at the RTL freeze
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set committed [setting $name]
+  if {[llength $committed] != 4} {
+    miss "$name is not four numbers: $committed"
+    continue
+  }
+  set drawn [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach value $committed edge $drawn side {x_min y_min x_max y_max} {
+    if {abs(round($value * $dbu) - $edge) > 0} {
+      miss "$name $side is [microns $edge] um in the database, [format %.2f $value] um as committed"
+    }
+  }
+}
+puts "outline: die [microns [$die dx]] x [microns [$die dy]] um, core [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]"
+
 # routing layers
 set layer_names [lmap layer [$tech getLayers] {
   expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}
