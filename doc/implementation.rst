@@ -238,6 +238,14 @@ falling-edge flops first. No chain ends on a synchronizer's first stage. In
 ``scan_mode`` both asynchronous resets follow their pins and every memory
 enable is held low. The clock gates take ``scan_en`` as their test enable.
 
+Sign-off times shift and capture together at 20 MHz in its shift mode, which
+holds ``scan_mode`` at 1 and leaves ``scan_en`` free, with its input delay on
+``clk`` under the scan ports' budget of half the period. The layout flow times
+``scan_en`` at the function period, which is tighter. The ``tck`` chain begins
+with two falling-edge flops, so no half-period window around one ``tck`` edge
+serves the whole chain, and ``scan_en`` reaches the ``tck`` registers as a
+crossing bounded by one shift period (run capture-2 in runs/).
+
 Decap and spare cells
 ---------------------
 

@@ -470,7 +470,7 @@ together give both outcomes.
    * - ``shift``
      - 50 ns
      - 50 ns
-     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - ``scan_mode`` = 1 (``scan_en`` free, high to shift and low to capture)
 
 In ``scan_mode`` every memory enable is held low and both asynchronous resets
 follow their pins.
