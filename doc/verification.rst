@@ -162,8 +162,15 @@ answered by the ``scan_mode`` case of ``mbist_fault``.
 Netlist simulations
 -------------------
 
-``make sim-netlist`` runs three simulations of the netlist written from the
-final database, with the kit's cell models. Each fails on its bad inputs
+``make sim-netlist`` runs three simulations of the final netlist with the
+kit's cell models, without cell delays or timing checks (the simulator runs
+with specify blocks off). Within ``make signoff`` they run on the netlist handed
+over in the views (``popa_rcr.v`` of ``make views``) as it was written, with
+supply pins and decap cells. Run alone, the target writes a netlist of its own
+from the final database, without supply pins and physical cells. The kit's
+models have no supply ports, so each run reads copies of them, made in its run
+folder by ``scripts/supply_ports.py``, with the supply pins that the netlist
+connects added as unused ports. Each check fails on its bad inputs
 (``make sim-cases``).
 
 .. list-table::
@@ -223,3 +230,124 @@ and each was seen to fail on a damaged copy made by a generator in
 ``check-ir`` was also seen to fail without an activity file, on the MBIST
 run's file read under a scope that it does not hold, and on the grid of run
 clean-1 (2.19% and 2.33%, in the run record of grid-1 to grid-4).
+
+Hand-off views
+--------------
+
+``make check-views`` compares the views of ``make views`` with the final
+database and the port budgets. It fails on a miss, on a missing file and on a
+line or value it cannot parse, and it was seen to fail on copies of the views
+made by ``tests/cases/views_faults.py`` (run views-bad-1).
+
+- The LEF's SIZE is the die. Its pins are the database's block terminals, none
+  missing on either side, with the same direction and use and the same shapes
+  (layer and box of every shape, so the side too). VDD and VSS have six
+  shapes each on TopMetal1, three on the north and three on the south edge,
+  and nothing is drawn on TopMetal2.
+- Each Liberty view (slow, typical, fast) holds every signal port of the
+  database with its direction. The ingress (``in_*``), egress (``out_*``)
+  and TAP ports have setup and hold arcs (inputs) or clock-to-output arcs
+  (outputs) against their clock, and ``tdo`` and ``tdo_en`` leave on the
+  falling edge of ``tck``. The model has no recovery or removal type, so the
+  release of ``trst_n`` stands as a setup and hold arc on the rising edge of
+  ``tck``, and is judged as one.
+
+A budget B counts from the mean clock arrival L at the block's registers,
+while a Liberty arc counts from the clock pin. With the period T, the setup
+uncertainty U (0.35 ns) and the hold uncertainty H (0.05 ns), a chip that
+keeps the budgets meets timing at a corner where every closure below is at
+least zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Requirement
+     - Closure
+   * - Input, setup
+     - L + B + setup <= T - U
+     - T - U - B - setup - L
+   * - Input, hold
+     - L >= hold + H
+     - L - hold - H
+   * - Output, latest
+     - out_max + U <= T + L - B
+     - T + L - B - U - out_max
+   * - Output, earliest
+     - out_min >= L + H
+     - out_min - L - H
+
+The Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs only
+bound L. ``make views`` therefore writes L of each clock and corner beside the
+Liberty (``popa_rcr_<corner>_arrival.txt``), measured in the session that
+writes the view with an ideal edge at the clock pin, and the check judges the
+closures at that L and a clock slew of zero. The arcs are read at every data
+slew up to 0.35 ns and at the port's own capacitance plus the 30 fF load. Put
+in with the bound that is worse for each inequality, the tree arcs give a
+sufficient closure, which is reported beside it and not judged. For ``tck``
+the measured L lies 0.005 to 0.035 ns above the ``max_clock_tree_path`` arc at
+every corner, so the tree arcs do not bound it there.
+
+Worst closure in ns at the mean arrival, and by the tree arcs in parentheses
+(run views-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, check
+     - Slow
+     - Typical
+     - Fast
+   * - Ingress inputs, setup
+     - 1.744 (1.584)
+     - 3.731 (3.603)
+     - 4.870 (4.772)
+   * - Ingress inputs, hold
+     - 0.515 (0.109)
+     - 0.306 (0.032)
+     - 0.170 (-0.019)
+   * - ``in_ready``, latest
+     - 5.330 (4.932)
+     - 5.896 (5.628)
+     - 6.198 (6.013)
+   * - ``in_ready``, earliest
+     - 1.213 (1.060)
+     - 0.682 (0.560)
+     - 0.423 (0.328)
+   * - ``out_ready``, setup
+     - 1.872 (1.711)
+     - 3.517 (3.388)
+     - 4.441 (4.342)
+   * - ``out_ready``, hold
+     - 1.058 (0.652)
+     - 0.554 (0.281)
+     - 0.285 (0.096)
+   * - Egress outputs, latest
+     - 3.898 (3.500)
+     - 4.820 (4.553)
+     - 5.344 (5.159)
+   * - Egress outputs, earliest
+     - 0.522 (0.369)
+     - 0.329 (0.206)
+     - 0.204 (0.110)
+   * - TAP inputs, setup
+     - 47.260 (47.287)
+     - 48.165 (48.176)
+     - 48.692 (48.695)
+   * - TAP inputs, hold
+     - 0.555 (0.473)
+     - 0.310 (0.261)
+     - 0.181 (0.152)
+   * - ``tdo``, ``tdo_en``, latest
+     - 49.105 (49.024)
+     - 49.303 (49.258)
+     - 49.415 (49.388)
+   * - ``tdo``, ``tdo_en``, earliest
+     - 0.451 (0.494)
+     - 0.269 (0.286)
+     - 0.167 (0.172)
+
+The fast corner's ingress hold closes at the mean arrival (0.170 ns) but not
+by the tree arcs alone (-0.019 ns), because their lower bound is the earliest
+clock pin of the block rather than the mean.
+

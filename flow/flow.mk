@@ -77,9 +77,10 @@ layout-clean:
 
 # hand-off views of the final layout, each timing view in a session of its own with one corner loaded
 VIEWS_DIR = $(abspath build/views)
+# the logs stay beside the views, so that the layout's run folder is only read
+VIEWS_LOG_DIR = $(abspath build/views_logs)
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func mbist shift
-VIEW_SDC_PARTS = clocks drivers ingress egress tap scan crossings
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 VIEW_LIBS_slow = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach name,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(PLATFORM_LIB)/$(name)_slow_1p08V_125C.lib)
@@ -90,13 +91,15 @@ VIEW_LIBS_fast = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 views:
 	test -f $(FLOW_RESULTS)/6_final.odb && test -f $(FLOW_RESULTS)/6_final.gds
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/work
+	rm -rf $(VIEWS_DIR) $(VIEWS_LOG_DIR) && mkdir -p $(VIEWS_DIR)/work $(VIEWS_LOG_DIR)
 	$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_FLOW) $(LAYOUT_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/views.tcl) \
-	  RUN_LOG_NAME_STEM=views_$(corner) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(corner) VIEW_MAIN_CORNER=typ \
+	  LOG_DIR=$(VIEWS_LOG_DIR) RUN_LOG_NAME_STEM=views_$(corner) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(corner) VIEW_MAIN_CORNER=typ \
 	  VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))" VIEW_DATABASE=$(FLOW_RESULTS)/6_final.odb \
 	  VIEW_SDC=$(abspath constraints/func.sdc) || exit 1;)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/popa_rcr.gds
-	$(foreach mode,$(VIEW_MODES),cp constraints/$(mode).sdc $(VIEWS_DIR)/popa_rcr_$(mode).sdc;)
-	$(foreach part,$(VIEW_SDC_PARTS),cp constraints/$(part).sdc $(VIEWS_DIR)/;)
+	$(foreach mode,$(VIEW_MODES),$(LAYOUT_FLOW) $(LAYOUT_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
+	  LOG_DIR=$(VIEWS_LOG_DIR) RUN_LOG_NAME_STEM=views_sdc_$(mode) VIEW_MODE=$(mode) VIEW_LIB_FILES="$(VIEW_LIBS_typ)" \
+	  VIEW_DATABASE=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/popa_rcr_typ.spef \
+	  VIEW_SDC=$(abspath constraints/$(mode).sdc) VIEW_SDC_OUTPUT=$(VIEWS_DIR)/popa_rcr_$(mode).sdc || exit 1;)
 	rm -rf $(VIEWS_DIR)/work
 	ls -l $(VIEWS_DIR)

@@ -38,6 +38,29 @@ puts "views: $dropped set_driving_cell lines left out of the timing model's cons
 read_sdc $work/timing_model_$corner.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+
+# the port budgets count from the mean clock arrival at the registers, which the liberty cannot carry
+set arrival [open $views/$::env(DESIGN_NAME)_${corner}_arrival.txt w]
+foreach clock [all_clocks] {
+  set mean [mean_clock_arrival [get_name $clock]]
+  if {$mean <= 0} {
+    error "views: no clock arrival at the registers of [get_name $clock]"
+  }
+  puts $arrival [format "%s %.4f" [get_name $clock] $mean]
+}
+close $arrival
+
+# The model leaves out the exceptions that end in -to, so trst_n would keep a recovery check at the
+# falling-edge tdo flops and a setup and hold check at its clk synchronizer, both cut in the block's
+# constraints. Their check arcs are disabled instead, for the model alone.
+set falling_tap [all_registers -fall_clock tck]
+set trst_sync [get_cells -hierarchical *u_sync_trst_n.meta\$_DFF_P_]
+if {[llength $falling_tap] == 0 || [llength $trst_sync] != 1} {
+  error "views: [llength $falling_tap] falling-edge tck registers and [llength $trst_sync] trst_n synchronizers"
+}
+set_disable_timing -from CLK -to RESET_B $falling_tap
+set_disable_timing -from CLK -to D $trst_sync
+puts "views: trst_n checks disabled at [join [lmap cell [concat $falling_tap $trst_sync] {get_full_name $cell}] {, }]"
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 
 if {$corner ne $::env(VIEW_MAIN_CORNER)} {

@@ -47,6 +47,22 @@ cells=$kit/sg13g2_stdcell/verilog
 srams=$kit/sg13g2_sram/verilog
 benches=$root/tests/netlist
 
+# models, with the supply pins that the netlist connects, so that a netlist written with them runs as it stands
+case $check in
+  scan|xcheck)
+    models=("$srams/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
+      "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+    ;;
+  mbist)
+    models=("$root/tb/models/RM_IHPSG13_1P_2048x64_c2_bm_bist.sv" "$root/tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv")
+    ;;
+esac
+models+=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
+python3 "$root/scripts/supply_ports.py" "$netlist" "$out/models" "${models[@]}" --list "$out/models.f" 2>&1 | tee -a "$log"
+if [[ ${PIPESTATUS[0]} -ne 0 ]]; then
+  finish FAIL "models: $(tail -n1 "$log")"
+fi
+
 # sources
 {
   echo "+incdir+$benches"
@@ -54,19 +70,13 @@ benches=$root/tests/netlist
     scan|xcheck)
       echo "+define+FUNCTIONAL"
       echo "$benches/$top.sv"
-      echo "$srams/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"
-      echo "$srams/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
-      echo "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
       ;;
     mbist)
       echo "$root/tb/tb_fault_pkg.sv"
       echo "$benches/$top.sv"
-      echo "$root/tb/models/RM_IHPSG13_1P_2048x64_c2_bm_bist.sv"
-      echo "$root/tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"
       ;;
   esac
-  echo "$cells/sg13g2_udp.v"
-  echo "$cells/sg13g2_stdcell.v"
+  cat "$out/models.f"
   echo "$netlist"
 } >"$out/files.f"
 
