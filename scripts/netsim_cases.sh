@@ -31,10 +31,10 @@ expect_fail() {
 order=$cases/scan/reference/order.tsv
 
 flop_at_middle() {
-  local chain=$1
+  local chain=$1 offset=${2:-0}
   local length
   length=$(awk -v chain="$chain" '$1 == chain' "$order" | wc -l)
-  awk -v chain="$chain" -v position=$((length / 2)) '$1 == chain && $2 == position {print $3}' "$order"
+  awk -v chain="$chain" -v position=$((length / 2 + offset)) '$1 == chain && $2 == position {print $3}' "$order"
 }
 
 flop_named() {
@@ -54,7 +54,16 @@ make_case() {
 make_case cut_link --instance "$(flop_at_middle 3)" --pin SCD --value 0
 expect_fail cut_link scan cut_link "$cases/cut_link.v"
 
-make_case scan_enable_low --instance "$(flop_at_middle 9)" --pin SCE --value 0
+# a flop whose data and scan inputs share a net would shift the same with its enable low
+for offset in 0 1 2 3 4 5 6 7; do
+  flop=$(flop_at_middle 9 "$offset")
+  python3 "$fault" "$netlist" "$cases/scan_enable_low.v" --instance "$flop" --pin SCE --value 0 --apart D SCD \
+    >"$cases/scan_enable_low.fault" 2>&1 && break
+  if [[ $? -ne 3 || $offset -eq 7 ]]; then
+    echo "MISS cannot make case scan_enable_low: $(cat "$cases/scan_enable_low.fault")"
+    exit 2
+  fi
+done
 expect_fail scan_enable_low scan scan_enable_low "$cases/scan_enable_low.v"
 
 make_case truncated --truncate

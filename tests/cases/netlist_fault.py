@@ -4,7 +4,7 @@ import re
 import sys
 
 
-def tie_pin(text, instance, pin, value):
+def connections_of(text, instance):
     if re.fullmatch(r"[A-Za-z_][\w$]*", instance):
         head = re.compile(r"^\s*\w+\s+" + re.escape(instance) + r"\s*\(", re.M)
     else:
@@ -13,7 +13,19 @@ def tie_pin(text, instance, pin, value):
     if len(matches) != 1:
         sys.exit(f"netlist_fault: {len(matches)} instances named {instance}")
     start = matches[0].end()
-    end = text.index(");", start)
+    return start, text.index(");", start)
+
+
+def net_of(text, instance, pin):
+    start, end = connections_of(text, instance)
+    found = re.search(r"\." + re.escape(pin) + r"\s*\(([^()]*)\)", text[start:end])
+    if not found:
+        sys.exit(f"netlist_fault: {instance} has no pin {pin}")
+    return found.group(1).strip()
+
+
+def tie_pin(text, instance, pin, value):
+    start, end = connections_of(text, instance)
     connections = text[start:end]
     connection = re.compile(r"\." + re.escape(pin) + r"\s*\(([^()]*)\)")
     found = connection.search(connections)
@@ -32,12 +44,18 @@ def main():
     parser.add_argument("--pin")
     parser.add_argument("--value", type=int, choices=(0, 1))
     parser.add_argument("--truncate", action="store_true", help="keep the first half of the file")
+    parser.add_argument("--apart", nargs=2, metavar="PIN", help="only where these two pins are on different nets")
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
     if arguments.truncate:
         text = text[: len(text) // 2]
     elif arguments.instance and arguments.pin and arguments.value is not None:
+        if arguments.apart:
+            nets = [net_of(text, arguments.instance, pin) for pin in arguments.apart]
+            if nets[0] == nets[1]:
+                print(f"netlist_fault: {arguments.instance} has {' and '.join(arguments.apart)} on one net {nets[0]}")
+                sys.exit(3)
         text = tie_pin(text, arguments.instance, arguments.pin, arguments.value)
     else:
         parser.error("give --truncate, or --instance, --pin and --value")
