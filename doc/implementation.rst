@@ -269,3 +269,13 @@ the die to reach the kit's 35%. Squares of 5 um go where two fit side by side,
 then bars of 3.15 x 5 um, two of which fit into the 7.36 um that a halo leaves
 between a bank and the rows, then small squares. This gives 35.67% of Activ
 on the layout of run clean-3.
+
+The own check ``make check-density`` (scripts/check_density.py) holds the
+block's layers to the kit's density rules. It runs the kit's KLayout density
+deck on the filled GDS and passes only when every rule on Activ, GatPoly,
+Metal1 to Metal5 and TopMetal1 passes, the global limits as well as those over
+800 um windows, and when the deck has run each of them. TopMetal2 density is
+the chip's. Its global minimum of 25% (TM2.c) cannot be met by a block that
+draws no TopMetal2, so the check prints TM2.c and TM2.d without judging them.
+On the layout of run clean-3 every judged rule passes, with Metal2 the closest
+at 35.61% against 35% (run density-1).

@@ -20,7 +20,7 @@ CHECK_DIR = build/checks
 CHECK_ENV = CHECK_INPUT=$(abspath $(DB)) CHECK_WORK=$(abspath $(CHECK_DIR))
 CHECK_COMMAND = $(CHECK_TOOL) -exit -no_splash -threads $(CHECK_THREADS)
 
-.PHONY: check-clock check-decap check-spares check-supply check-ir check-layout
+.PHONY: check-clock check-decap check-spares check-supply check-ir check-density check-layout check-views
 
 check-clock:
 	@mkdir -p $(CHECK_DIR)
@@ -54,10 +54,41 @@ check-ir: $(CHECK_IR_ACTIVITY_STEP)
 	  $(CHECK_COMMAND) scripts/check_ir.tcl 2>&1 | tee $(CHECK_DIR)/check_ir_mbist.log || status=1; \
 	exit $$status
 
+# the kit's density deck on the filled GDS, with TopMetal2's rules shown as the chip's
+DENSITY_GDS ?= $(FLOW_RESULTS)/6_final.gds
+DENSITY_TOP ?= popa_rcr
+DENSITY_THREADS ?= 4
+DENSITY_TIMEOUT ?= 4500
+check-density:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; $(or $(PYTHON_EXE),python3) scripts/check_density.py --gds $(DENSITY_GDS) --top $(DENSITY_TOP) \
+	  --work $(CHECK_DIR)/density --threads $(DENSITY_THREADS) --timeout $(DENSITY_TIMEOUT) 2>&1 | tee $(CHECK_DIR)/check_density.log
+
 # every check runs, and the target fails when any of them misses
 check-layout:
 	status=0; \
-	for check in clock decap spares supply ir; do \
+	for check in clock decap spares supply ir density; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; \
 	done; \
+	exit $$status
+
+# hand-off views against the final database, and their port arcs against the budgets of the constraints
+VIEWS_INPUT ?= $(VIEWS_DIR)
+VIEWS_CHECK_DIR ?= $(CHECK_DIR)
+VIEWS_BUDGETS = ingress=in_*:clk:rise:4.7 egress=out_*:clk:rise:5.3 tap_in=tms,tdi,trst_n:tck:rise:50 tap_out=tdo,tdo_en:tck:fall:50
+# slowest clock and data slew at the pins at which the arcs are read
+VIEWS_PORT_SLEW ?= 0.35
+
+check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	rm -f $(VIEWS_CHECK_DIR)/views_ports.tsv
+	set -o pipefail; status=0; \
+	$(CHECK_ENV) CHECK_LEF=$(abspath $(VIEWS_INPUT)/popa_rcr.lef) CHECK_PORTS=$(abspath $(VIEWS_CHECK_DIR))/views_ports.tsv \
+	  $(CHECK_COMMAND) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/check_views_lef.log || status=1; \
+	python3 scripts/check_views.py --ports $(VIEWS_CHECK_DIR)/views_ports.tsv \
+	  $(foreach corner,$(VIEW_CORNERS),--view $(corner)=$(VIEWS_INPUT)/popa_rcr_$(corner).lib \
+	    --arrival $(corner)=$(VIEWS_INPUT)/popa_rcr_$(corner)_arrival.txt) \
+	  --period clk=11.764 --period tck=100 $(foreach budget,$(VIEWS_BUDGETS),--budget '$(budget)') \
+	  --setup-uncertainty 0.35 --hold-uncertainty 0.05 --load 0.030 --port-slew $(VIEWS_PORT_SLEW) \
+	  2>&1 | tee $(VIEWS_CHECK_DIR)/check_views_lib.log || status=1; \
 	exit $$status
