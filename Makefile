@@ -25,6 +25,7 @@ help:
 	@echo "make layout-eco          routed, repaired and filled GDS"
 	@echo "make views               hand-off views in build/views"
 	@echo "make check-layout        own layout checks on the final database"
+	@echo "make check-views         hand-off views against the final database and the port budgets"
 	@echo "make sim-netlist         scan, reset and MBIST simulations of the final netlist"
 	@echo "make ci                  the checks that run on every landing"
 	@echo "make signoff             everything from a clean checkout, then sign-off"
@@ -66,12 +67,14 @@ early: layout-place
 ci: lint model-check function synth layout-place layout-check placed-equivalence early
 
 # from a clean checkout to the filled GDS, the hand-off views, sign-off and the own checks
-# the own checks also run after a failed sign-off, and the target fails if either failed
+# the own checks also run after a failed sign-off, and the target fails if any failed
+# the netlist simulations run on the netlist handed over in the views
 SIGNOFF_ARGS ?=
 signoff: layout-eco views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/popa_rcr 2>&1 | tee build/signoff.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	$(MAKE) --no-print-directory check-layout || status=1; \
-	$(MAKE) --no-print-directory -k sim-netlist || status=1; \
+	$(MAKE) --no-print-directory check-layout NETLIST=$(VIEWS_DIR)/popa_rcr.v || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory -k sim-netlist NETLIST=$(VIEWS_DIR)/popa_rcr.v || status=1; \
 	exit $$status
