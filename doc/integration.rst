@@ -1,13 +1,17 @@
 Popa-RCR integration notes
 ==========================
 
-Popa-RCR is delivered as a hard macro for the baseband ASIC, with its GDS,
-LEF, Liberty views at three corners, netlist, parasitics, constraints by mode
-and a spare-cell map. ``make views`` writes them to ``build/views/``. This
-page lists what the chip must provide and what it can rely on.
+Popa-RCR is delivered as a hard macro for the baseband ASIC. It is dropped in
+as delivered: its views are written from the final, filled database and no
+step below asks the chip team to synthesize, place or route anything inside
+it. Figures name the run that measured them (see runs/), and the views come
+from ``make views`` of the same run.
 
 Views
 -----
+
+``make views`` writes every view from the final, filled database into
+``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -15,100 +19,281 @@ Views
    * - File
      - Content
    * - ``popa_rcr.gds``
-     - Final layout with metal fill, top cell ``popa_rcr``
+     - Final layout with fill on every layer but TopMetal2, top cell
+       ``popa_rcr``
    * - ``popa_rcr.lef``
-     - Abstract: outline 3,422.4 x 2,460.8 um, pins, obstructions on Metal1 to
-       TopMetal1
-   * - ``popa_rcr_slow.lib``, ``_typ``, ``_fast``
+     - Abstract: outline, every pin shape, obstructions on Metal1 to TopMetal1
+   * - ``popa_rcr_slow.lib``, ``popa_rcr_typ.lib``, ``popa_rcr_fast.lib``
      - Timing models (slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V
-       -40 C), each written with one corner loaded
+       -40 C with the SRAMs at -55 C), each written with one corner loaded
+   * - ``popa_rcr_slow_arrival.txt``, ``popa_rcr_typ_arrival.txt``,
+       ``popa_rcr_fast_arrival.txt``
+     - Mean arrival (ns) of ``clk`` and ``tck`` at the block's registers,
+       from which the port budgets count
    * - ``popa_rcr.v``
-     - Final netlist with scan
-   * - ``popa_rcr_<corner>.spef``
-     - Extracted parasitics
-   * - ``func.sdc``, ``mbist.sdc``, ``shift.sdc``
-     - The block's constraints by mode
-   * - ``spare_cells.txt``
-     - Spare-cell groups with their cells and locations
+     - Final netlist with scan, supply pins and decap cells (no fill cells)
+   * - ``popa_rcr_slow.spef``, ``popa_rcr_typ.spef``, ``popa_rcr_fast.spef``
+     - Extracted parasitics of each corner
+   * - ``popa_rcr_func.sdc``, ``popa_rcr_mbist.sdc``, ``popa_rcr_shift.sdc``
+     - The block's constraints by mode, written back by the timer with every
+       value resolved (the written reasons of the exceptions stand in the
+       repository's constraints)
+   * - ``popa_rcr_spares.txt``
+     - Spare cells by group, with cell, location (um) and orientation
 
-Supply
-------
+``make check-views`` holds the LEF to the database (size, and every pin in
+name, direction, layer and shape) and the Liberty views to the port budgets:
+with the mean arrivals above, every ingress, egress and TAP arc closes within
+the period at each corner (run views-1). The netlist simulations of the
+sign-off (scan shift, reset, parallel MBIST) run on ``popa_rcr.v`` as it is
+handed over.
 
-The block has no TopMetal2. The chip's TopMetal2 straps must drop onto the
-block's TopMetal1 supply pins, six per rail, three on the north edge and three
-on the south edge at about one sixth, one half and five sixths of the width
-(``popa_rcr.lef`` gives the exact shapes). No other connection feeds the
-block, and the block's drop budget assumes that these pins hold the supply
-within the chip's own share of the IR-drop limit. TopMetal2 may run over the
-whole block, and the density of TopMetal2 over the block is the chip's to
-fill.
+Outline and pins
+----------------
 
-Clocks and resets
------------------
-
-``clk`` (85 MHz) enters at the middle of the west edge. Its insertion delay to
-the block's registers is about 2.0 ns at the slow corner and 0.8 ns at the
-fast corner (see the Liberty views for the exact figures). The chip's clock
-tree should balance the block's ``clk`` pin against the channelizer and
-demapper registers with this latency. ``tck`` (10 MHz, asynchronous to
-``clk``) enters on the south edge.
-
-``rst_n`` and ``trst_n`` are asynchronous, low active, and must be held low
-for at least 4 periods of ``clk`` with ``clk`` running. At power-up both must
-be asserted together with ``clk`` running, so that the MBIST result registers,
-which no core reset clears, start cleared. After ``rst_n`` rises the block
-clears its carrier table and raises ``in_ready`` about 1,028 cycles later.
-Every carrier must then be configured before its first tile.
-
-Port timing
------------
-
-The budgets below count from the mean ``clk`` arrival at the block's
-registers, and each output drives 30 fF.
+The outline is 3,399.36 x 2,460.78 um (8.365 mm2), with the core inset by
+2.40 um (west and east) and 3.78 um (south and north). The block draws
+Metal1 to TopMetal1 and nothing on TopMetal2, and its LEF has obstructions
+on Metal1 to TopMetal1 over the whole outline. Signal pins stand on the die
+edge, 0.4 um deep. The LEF gives every shape.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Side
-     - Input and output delay
-   * - ``in_*``
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``in_*`` (63)
      - west
+     - Metal3
+     - y 1,290.7 to 1,342.7
+   * - ``clk``, ``rst_n``
+     - west
+     - Metal3
+     - y 1,225.1 and 1,190.7
+   * - ``out_*`` (45)
+     - east
+     - Metal3
+     - y 41.6 to 2,417.1, beside the egress registers
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``
+     - south
+     - Metal2
+     - x 1,182.2 to 1,211.0
+   * - ``scan_mode``, ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - south
+     - Metal2
+     - x 1,115.0 to 1,262.9
+   * - ``VDD`` (6)
+     - north and south
+     - TopMetal1
+     - 3 x 10 um, centred at x 560.0, 1,694.0 and 2,828.0
+   * - ``VSS`` (6)
+     - north and south
+     - TopMetal1
+     - 3 x 10 um, centred at x 578.9, 1,712.8 and 2,846.8
+
+Supply
+------
+
+The chip's TopMetal2 straps drop onto the six TopMetal1 pins of each rail,
+three on the north edge and three on the south edge. No other connection
+feeds the block. The block's own static drop, from its pins to the worst cell
+or macro pin, is given below. The specification allows 2% per rail at 1.25
+times the workload's power at the cells, so the chip's grid may drop the rest
+up to the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Power
+     - Block's own drop, VDD / VSS
+     - Left to the chip at 1.25 times the power
+     - Run
+   * - Workload (every carrier active, combining repeats)
+     - 26.1 mW
+     - 0.48% worst rail (0.60% at 1.25 times)
+     - 1.40%
+     - release-1
+   * - Parallel MBIST of all 13 macros (test only)
+     - 163 mW
+     - 1.48% / 1.52% (1.85% / 1.90% at 1.25 times)
+     - 0.10% at 1.25 times, 0.48% at the run's own power
+     - release-1
+
+The parallel MBIST run is a test mode with every macro active. Its own drop
+leaves the chip 0.48% of the 2% at the run's power, so the chip must hold the
+block's pins within that while the run goes, or run it from the tester's
+supply with that margin.
+
+TopMetal2 belongs to the chip, which must draw its straps and its TopMetal2
+fill over the block. The kit's rules are global to the die: TopMetal2 density
+at least 25% (TM2.c) and at most 70% (TM2.d). The block holds its own layers
+(Activ, GatPoly, Metal1 to Metal5 and TopMetal1) to the kit's density rules
+with its own fill (run density-1).
+
+Clocks
+------
+
+``clk`` (85 MHz) enters on the west edge and ``tck`` (10 MHz in function,
+asynchronous to ``clk``) on the south edge. The port budgets below count from
+the mean arrival of each clock at the block's port registers, so the chip's
+tree must clock the block's neighbours at that arrival. ``make views`` writes
+these figures beside the Liberty views (run views-1, on the layout of
+release-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (1.08 V, 125 C)
+     - Typical (1.2 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk``, mean arrival at the port registers
+     - 2.685 ns
+     - 1.702 ns
+     - 1.161 ns
+   * - ``tck``, mean arrival at the TAP registers
+     - 0.505 ns
+     - 0.317 ns
+     - 0.210 ns
+
+Over every flop and SRAM clock pin, the ``clk`` insertion at the slow corner
+is 2.37 to 2.82 ns (skew 0.45 ns) and ``tck``'s 0.49 to 0.53 ns
+(``check-clock``, release-1), within the 3.0 ns and 0.6 ns of the specification.
+
+Port timing
+-----------
+
+Each input is driven by the equivalent of ``sg13g2_buf_4`` and each output
+drives 30 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay (most)
+   * - ``in_*``
+     - ``clk``
      - 4.7 ns
    * - ``out_*``
-     - east
+     - ``clk``
      - 5.3 ns
-   * - ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``
-     - south
-     - half the ``tck`` period, ``tdo`` and ``tdo_en`` from the falling edge
-   * - ``scan_*``
-     - south
-     - half the shift period (20 MHz), ``scan_in[16]`` from the falling
-       ``tck`` edge
+   * - ``tms``, ``tdi``, ``trst_n``
+     - ``tck``
+     - half the ``tck`` period
+   * - ``tdo``, ``tdo_en``
+     - ``tck``, falling edge
+     - half the ``tck`` period, from the falling edge
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
+     - ``clk``
+     - half the shift period (25 ns at 20 MHz)
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``tck``
+     - half the shift period, ``scan_in[16]`` from the falling edge
 
-Test
+The least input and output delay is 0 on every port. ``rst_n`` is asynchronous
+and bounded by one ``clk`` period to its synchronizer. ``scan_mode`` is static
+in every mode.
+
+Resets
+------
+
+``rst_n`` and ``trst_n`` are asynchronous and low active. Each must be held low
+for at least 4 periods of ``clk`` with ``clk`` running. At power-up both must
+be asserted together with ``clk`` running, so that the MBIST result, which no
+core reset clears, starts cleared. ``trst_n`` may be released before or after
+``rst_n``. After ``rst_n`` rises the block clears its carrier table and raises
+``in_ready`` 1,024 cycles after its release by the synchronizer (about 1,028
+cycles after the pin). Every carrier must then be configured before its first
+tile.
+
+TAP and MBIST
+-------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The interface
+notes give every bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Register
+     - Length
+   * - IDCODE (after Test-Logic-Reset)
+     - ``0001``
+     - IDCODE
+     - 32
+   * - MBIST
+     - ``1000``
+     - MBIST control and result
+     - 16
+   * - STATUS
+     - ``1001``
+     - Sticky ingress flags
+     - 8
+   * - BYPASS
+     - ``1111`` and every other code
+     - BYPASS
+     - 1
+
+IDCODE reads ``0x10640001`` as delivered: version 1, part number ``0x0640``
+and manufacturer field 0. The block's TAP identifies the block, not the chip.
+The chip puts its own TAP, with its own JEDEC IDCODE, at the device's JTAG
+pins and reaches the block's TAP behind it, in series on its TDI-TDO path or
+through its TAP selection, so that a read of the chip's IDCODE never sees the
+block's. The chip's boundary-scan description lists the block's TAP with
+this IDCODE. Nothing in the block changes for either.
+
+An MBIST run tests all 13 macros in parallel with a March test:
+
+1. Load instruction ``1000`` and shift a 1 into bit 0 of the MBIST register.
+2. Capture the register until bit 1 (done) reads 1. The run takes about
+   21,100 ``clk`` cycles.
+3. The run passed when bits 14:2 (the fail flags of banks 0 to 11 and the
+   table) read 0.
+4. Shift a 0 into bit 0 to end the run. The block clears its carrier table,
+   and every carrier must be configured again.
+
+Traffic stops at the next tile boundary while a run is requested, and starts
+again after the table clear. The host must not lower and raise the request
+while ``rst_n`` is low: the run tag is one bit, so a second request in that
+time reads as the earlier run, whose result would then be returned.
+
+Scan
 ----
 
-IDCODE is ``0x10640001``, with the manufacturer field 0. The chip team sets
-its own JEDEC code through the ``IDCODE`` parameter of ``tap_controller`` and
-must resynthesize. The MBIST is started by instruction ``1000`` with bit 0 of
-the 16-bit data register set, and has finished when a capture reads bit 1
-high. It takes about 21,100 ``clk`` cycles and destroys the contents of every
-macro, so the carriers must be configured again afterwards.
+Scan uses 17 chains: ``scan_in[i]`` to ``scan_out[i]`` with 340 or 341 flops
+for ``i`` = 0 to 15 on ``clk``, and chain 16 of 62 flops on ``tck``, whose
+first two flops (``tdo`` and ``tdo_en``) take the falling edge. The tester
+holds ``scan_mode`` high for the whole test, which disables every memory and
+passes both resets straight from their pins. ``rst_n`` and ``trst_n`` are held
+high while the chains shift. Both clocks run at 20 MHz.
 
-For scan the tester holds ``scan_mode`` high, shifts with ``scan_en`` high at
-20 MHz on both clocks, and uses 17 chains: ``scan_in[i]`` to ``scan_out[i]``
-with 340 or 341 flops for ``i`` = 0 to 15 on ``clk``, and chain 16 of 62 flops
-on ``tck``, whose first two flops capture on the falling edge. In
-``scan_mode`` the memories are disabled. Scan capture (``scan_en`` falling and
-rising around a capture pulse) is timed only by the layout flow's constraints,
-not in a sign-off mode.
+``scan_en`` high shifts and low captures. It may change up to 25 ns after a
+``clk`` edge (half the period), and sign-off times shift, capture and the
+scan-enable tree to every scan flop and clock gate at both corners under that
+budget. Chain 16 takes ``scan_en`` as a crossing: ``tck`` must be held for a
+whole period around each change of ``scan_en``.
 
 Spare cells
 -----------
 
-Spare-cell groups are placed so that every row site lies within 150 um of a
-whole group. Each group holds a two-input NAND, a two-input NOR, two
-inverters, a two-input multiplexer, a flop and a buffer, with their inputs
-tied through the group's own tie cells. They are not on a scan chain. A
-metal-only change connects them by rerouting.
+Spare cells stand in 103 groups of nine cells: a two-input NAND and NOR, two
+inverters, a two-input multiplexer, a flop with reset (``sg13g2_dfrbpq_1``), a
+buffer and the group's own tie-high and tie-low cells, which tie every input.
+No spare drives a load and none is on a scan chain. Every row site lies within
+140.8 um of a whole group (the limit is 150 um; sites sampled every 2 um,
+``check-spares``, release-1). ``popa_rcr_spares.txt`` maps every cell. A metal-only
+change connects them by rerouting.
+
+Decap
+-----
+
+Decap cells (``sg13g2_decap_4``, 30,171 cells, 13.3% of the free row area)
+fill the rows before detailed routing. The lowest of the 14,548 windows of
+100 x 100 um (at 10 um steps) that hold logic has 4.50% of its row area in
+decap, against at least 4% (``check-decap``, release-1).
