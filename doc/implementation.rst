@@ -261,9 +261,11 @@ Fill
 
 The flow's own fill script draws fill into the merged GDS on every layer but
 TopMetal2, which belongs to the chip. Metal fill keeps 2 um from the block's
-edge. Activ and GatPoly fill keep off the device layers that each cell draws,
-each by its own rule, and off the SRAM outlines, and keep 1.2 um from the
-edge. The SRAMs cover 74% of the die at 33.1% Activ, so the halos, corridors
+edge. Activ fill keeps off the device layers that each cell draws, each by
+its own rule, and off the SRAM outlines, and keeps 1.2 um from the edge.
+GatPoly fill is drawn only where no Activ fill stands, and on this layout none
+fits, so GatPoly density (19.92% against at least 15%, run density-1) comes
+from the cells and the SRAMs alone. The SRAMs cover 74% of the die at 33.1% Activ, so the halos, corridors
 and supply-bar zones must carry more than half their area in Activ fill for
 the die to reach the kit's 35%. Squares of 5 um go where two fit side by side,
 then bars of 3.15 x 5 um, two of which fit into the 7.36 um that a halo leaves
