@@ -304,3 +304,39 @@ GDS, unless the layout column names ``--only``):
      - clean-3 with the fill of commit 4215ae9 (``--only drc``)
      - FAIL: drc (TM2.c only)
      - `clean-1 to release-1 <clean.rst>`_
+   * - capture-1
+     - clean-3, shift mode with ``scan_en`` free (``--only timing,goals``)
+     - FAIL: slack (``scan_en`` into the falling-edge ``tdo`` and ``tdo_en``)
+     - `capture-1 and capture-2 <capture.rst>`_
+   * - capture-2
+     - clean-3, ``scan_en`` into the ``tck`` chain as a crossing (``--only``
+       timing checks, placement, goals)
+     - timing passed; goals missed only the bench figures it did not run
+     - `capture-1 and capture-2 <capture.rst>`_
+
+Own-check runs on the final layout, outside the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Result
+     - Record
+   * - views-1
+     - clean-3 (release-1)
+     - ``check-views`` passed; netlist simulations on the handed-over netlist
+       passed (16 runs)
+     - `views-1 and views-bad-1 <views.rst>`_
+   * - views-bad-1
+     - views with a moved and a missing pin, a missing arc and a late output
+     - ``check-views`` failed on each
+     - `views-1 and views-bad-1 <views.rst>`_
+   * - density-1
+     - clean-3 with the fill of commit 4215ae9
+     - ``check-density`` passed, 35 of 35 rules
+     - `density-1 and density-bad-1 <density.rst>`_
+   * - density-bad-1
+     - the same GDS without the front-end fill
+     - ``check-density`` failed on AFil.g (31.92%)
+     - `density-1 and density-bad-1 <density.rst>`_
