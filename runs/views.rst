@@ -184,9 +184,11 @@ Not checked
 
 - The SPEF, the GDS, the spare map and the SDC copies are written but not
   compared with the database by the check.
-- The mode constraints in the views source the sign-off command's helper
-  from its installed path, so a chip team needs that helper or the resolved
-  constraints.
+- In views-1 the mode constraints in the views were copies of the project's,
+  which source the sign-off command's helper from its installed path. Since
+  commit fc7fe25 each mode's constraints are read by the timer in a session of
+  their own and written back with every value resolved, and the session fails
+  if the result names a file of the machine.
 - ``rst_n`` keeps a setup arc against ``clk`` in the Liberty views although
   the block bounds it as a crossing. No budget applies to it, and the check
   does not judge it.
