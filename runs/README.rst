@@ -281,6 +281,15 @@ something follows the table.
      - 0
      - 934,792
      - `clean-1 to release-1 <clean.rst>`_
+   * - release-2
+     - make signoff, new clone (layout identical to clean-3)
+     - +0.219
+     - 0
+     - +0.055
+     - none
+     - 0
+     - 934,792
+     - `release-2 <release-2.rst>`_
 
 Sign-off runs (whole runs of the sign-off command on a layout's final DEF and
 GDS, unless the layout column names ``--only``):
@@ -304,6 +313,10 @@ GDS, unless the layout column names ``--only``):
      - clean-3 with the fill of commit 4215ae9 (``--only drc``)
      - FAIL: drc (TM2.c only)
      - `clean-1 to release-1 <clean.rst>`_
+   * - signoff-3
+     - release-2
+     - PASS: 29 passed, none open
+     - `release-2 <release-2.rst>`_
    * - capture-1
      - clean-3, shift mode with ``scan_en`` free (``--only timing,goals``)
      - FAIL: slack (``scan_en`` into the falling-edge ``tdo`` and ``tdo_en``)

@@ -1,5 +1,5 @@
 capture-1 and capture-2: scan capture in sign-off, and the margins of hold and drop
-==================================================================================
+===================================================================================
 
 Until commit ccc67bf the shift mode of sign-off held ``scan_en`` at 1, so only
 the shift paths were timed there, and capture and the scan-enable tree were
