@@ -44,7 +44,7 @@ Views
 ``make check-views`` holds the LEF to the database (size, and every pin in
 name, direction, layer and shape) and the Liberty views to the port budgets:
 with the mean arrivals above, every ingress, egress and TAP arc closes within
-the period at each corner (run views-1). The netlist simulations of the
+the period at each corner (runs views-1 and release-2). The netlist simulations of the
 sign-off (scan shift, reset, parallel MBIST) run on ``popa_rcr.v`` as it is
 handed over.
 
@@ -115,12 +115,12 @@ up to the pins.
      - 26.1 mW
      - 0.48% worst rail (0.60% at 1.25 times)
      - 1.40%
-     - release-1
+     - release-2
    * - Parallel MBIST of all 13 macros (test only)
      - 163 mW
      - 1.48% / 1.52% (1.85% / 1.90% at 1.25 times)
      - 0.10% at 1.25 times, 0.48% at the run's own power
-     - release-1
+     - release-2
 
 The parallel MBIST run is a test mode with every macro active. Its own drop
 leaves the chip 0.48% of the 2% at the run's power, so the chip must hold the
@@ -140,8 +140,8 @@ Clocks
 asynchronous to ``clk``) on the south edge. The port budgets below count from
 the mean arrival of each clock at the block's port registers, so the chip's
 tree must clock the block's neighbours at that arrival. ``make views`` writes
-these figures beside the Liberty views (run views-1, on the layout of
-release-1).
+these figures beside the Liberty views (runs views-1 and release-2, which
+wrote the same figures from the same layout).
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,7 @@ release-1).
 
 Over every flop and SRAM clock pin, the ``clk`` insertion at the slow corner
 is 2.37 to 2.82 ns (skew 0.45 ns) and ``tck``'s 0.49 to 0.53 ns
-(``check-clock``, release-1), within the 3.0 ns and 0.6 ns of the specification.
+(``check-clock``, release-2), within the 3.0 ns and 0.6 ns of the specification.
 
 Port timing
 -----------
@@ -287,7 +287,7 @@ inverters, a two-input multiplexer, a flop with reset (``sg13g2_dfrbpq_1``), a
 buffer and the group's own tie-high and tie-low cells, which tie every input.
 No spare drives a load and none is on a scan chain. Every row site lies within
 140.8 um of a whole group (the limit is 150 um; sites sampled every 2 um,
-``check-spares``, release-1). ``popa_rcr_spares.txt`` maps every cell. A metal-only
+``check-spares``, release-2). ``popa_rcr_spares.txt`` maps every cell. A metal-only
 change connects them by rerouting.
 
 Decap
@@ -296,4 +296,4 @@ Decap
 Decap cells (``sg13g2_decap_4``, 30,171 cells, 13.3% of the free row area)
 fill the rows before detailed routing. The lowest of the 14,548 windows of
 100 x 100 um (at 10 um steps) that hold logic has 4.50% of its row area in
-decap, against at least 4% (``check-decap``, release-1).
+decap, against at least 4% (``check-decap``, release-2).
