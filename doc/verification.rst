@@ -223,11 +223,19 @@ and each was seen to fail on a damaged copy made by a generator in
        to done, with each macro costed at the mean of a write and a read
        every cycle. The workload's drop is sign-off's own ``ir`` check, and
        runs here only when ``WORKLOAD_ACTIVITY`` names a file.
+   * - ``check-density``
+     - Every density rule of the kit's deck on Activ, GatPoly, Metal1 to
+       Metal5 and TopMetal1 run and passed on the filled GDS; TM2.c and
+       TM2.d printed as the chip's
    * - ``layout-check``
-     - Placeable utilization 52%, halos, pin sides, macro orientation, chain
-       count and length, routing layers (on the placed database, in CI)
+     - The committed outline, placeable utilization 52%, halos, pin sides,
+       macro orientation, chain count and length, routing layers (on the
+       placed database, in CI)
 
-``check-ir`` was also seen to fail without an activity file, on the MBIST
+``check-density`` was seen to fail on the GDS without its front-end fill
+(AFil.g at 31.92%, run density-bad-1), and ``layout-check`` on the old
+planned die given as the outline. ``check-ir`` was also seen to fail without
+an activity file, on the MBIST
 run's file read under a scope that it does not hold, and on the grid of run
 clean-1 (2.19% and 2.33%, in the run record of grid-1 to grid-4).
 
