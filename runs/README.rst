@@ -317,6 +317,10 @@ GDS, unless the layout column names ``--only``):
      - release-2
      - PASS: 29 passed, none open
      - `release-2 <release-2.rst>`_
+   * - release-2 ``--release``
+     - release-2
+     - PASS: 30 passed, nothing open (release 1.0)
+     - `release-2 <release-2.rst>`_
    * - capture-1
      - clean-3, shift mode with ``scan_en`` free (``--only timing,goals``)
      - FAIL: slack (``scan_en`` into the falling-edge ``tdo`` and ``tdo_en``)
