@@ -139,8 +139,10 @@ selects IDCODE.
      - BYPASS (captures 0)
      - 1
 
-IDCODE is ``0x10640001`` (version 1, part number 0x0640, manufacturer field 0,
-which the chip team replaces by the ``IDCODE`` parameter of ``tap_controller``).
+IDCODE reads ``0x20640001`` in release 1.1 (version 2, part number 0x0640,
+manufacturer field 0) and ``0x10640001`` in release 1.0 (version 1). The value
+is fixed in the delivered layout. The chip identifies itself with its own TAP
+and reaches this one behind it.
 
 MBIST register:
 
@@ -233,4 +235,5 @@ Where requests meet
    * - MBIST request raised again after a finished run
      - Done reads 0 until the new run has finished.
    * - MBIST request lowered and raised while ``rst_n`` is low
-     - A new run starts after the core reset ends.
+     - A new run starts after the core reset ends, however often the request
+       was lowered, as long as ``clk`` runs while it is low.

@@ -439,9 +439,11 @@ rises. Its minimum low time is 4 periods of ``clk`` with ``clk`` running. While
 it is low, ``in_ready`` and ``out_valid`` are low. After release the table is
 cleared in 1,024 cycles, and ``in_ready`` rises in the cycle after the clear.
 A core reset alone leaves the TAP, the MBIST request, the MBIST result and the
-run tag as they were. A core reset during an MBIST run restarts the run after
-the release. A core reset after a finished run leaves its result readable and
-does not start it again.
+run tag as they were. The synchronizers of the request and the tag in the
+``clk`` domain have no reset, so the controller sees the request while
+``rst_n`` is low. A core reset during an MBIST run restarts the run after the
+release. A core reset after a finished run leaves its result readable and does
+not start it again.
 
 ``trst_n`` resets every TAP flop directly, on assertion and release, so the
 first rising ``tck`` edge after release acts on ``tms``. Its release is timed
@@ -486,9 +488,14 @@ Each macro's collar compares every read with the expected word and sets its
 sticky fail flag on a mismatch.
 
 A run is requested by the MBIST register of the TAP, and the request is a level.
-The TAP toggles a run tag whenever the request falls. The controller starts a
-run while the synchronized request is high and it has no finished result for
-the synchronized tag. It then:
+The TAP toggles a run tag whenever the request falls. The controller clears
+done and the fail flags in every cycle in which the synchronized request is
+low, also while ``rst_n`` is low, so a request that was lowered and raised
+again, however often, always starts a new run. A request that stays low for
+three ``clk`` cycles is seen, and a DR scan of the MBIST register takes more
+than 20 ``tck`` cycles. The controller starts a run while the synchronized
+request is high and it has no finished result for the synchronized tag. It
+then:
 
 1. asks the parser to stop at the next tile boundary (``in_ready`` low),
 2. waits until no tile, word or table access is in progress,
