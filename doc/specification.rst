@@ -506,6 +506,9 @@ then:
 6. lowers every ``A_BIST_EN`` with all enables low around it, sets done,
 7. clears the carrier table and lets ``in_ready`` rise.
 
+A macro's clock runs only at edges with an access or with ``A_BIST_EN`` high,
+and at the edge before and the edge after each change of ``A_BIST_EN``.
+
 If the synchronized request falls during a run, the run stops at once, steps 6
 (without done) and 7 follow, and the macros return to function mode. If it
 falls before step 3, the controller returns to idle and releases the hold
