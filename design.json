@@ -72,6 +72,7 @@
       "+test=tap",
       "+test=mbist",
       "+test=mbist_fault",
+      "+test=mbist_tag",
       "+test=workload"
     ]
   },

@@ -15,7 +15,11 @@ module popa_rcr_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+      tb_fault_pkg::reference_clock = clk;
+    end
   end
 
   // tck starts at an offset that keeps its edges off the clk edges
@@ -575,6 +579,7 @@ module popa_rcr_tb;
 
   // both ports fall at once with rst_n
   always @(negedge rst_n) begin
+    tb_fault_pkg::core_resets++;
     if (armed) begin
       #0.001;
       if (in_ready !== 1'b0)
@@ -1715,6 +1720,191 @@ module popa_rcr_tb;
     status_check("mbist faults");
   endtask
 
+  // run tag and resets
+
+  // A new run from the cycle given: done reads 0 until the run can have ended, then the run's own
+  // flags, and in_ready stays low for the run and its table clear.
+  task automatic mbist_new_run(string where, longint since, logic [12:0] fails);
+    logic [15:0] value;
+    longint capture;
+    int early;
+    early = 0;
+    forever begin
+      capture = cycle;
+      mbist_access(1'b1, value);
+      if (capture - since >= MARCH_CYCLES)
+        break;
+      if (value !== 16'h0001) begin
+        if (early == 0)
+          fail($sformatf("%s: MBIST register %04h in cycle %0d of the new run, which cannot have ended yet", where, value, capture - since));
+        early++;
+      end
+      clocks(1500);
+    end
+    if (early > 1)
+      note($sformatf("%s: %0d captures before the end of the run read %04h", where, early, value));
+    mbist_wait_done(where, 2 * MARCH_CYCLES, value);
+    mbist_expect(where, value, fails);
+    wait_ready(3 * CLEAR_CYCLES);
+    clocks(2);
+    if (last_low_stretch < MARCH_CYCLES + CLEAR_CYCLES)
+      fail($sformatf("%s: in_ready was low for only %0d cycles, too few for a new run", where, last_low_stretch));
+  endtask
+
+  task automatic mbist_raise_again(string where);
+    logic [15:0] value;
+    mbist_access(1'b0, value);
+    mbist_access(1'b1, value);
+    if (value !== 16'h0000)
+      fail($sformatf("%s: MBIST register %04h after the request fell", where, value));
+  endtask
+
+  // The request is lowered and raised through DR scans while rst_n is low, with clk running. No
+  // capture after a raise may report done, since the raised request has no finished run yet.
+  task automatic mbist_toggle_in_reset(string where, int times, output longint release_cycle);
+    logic [15:0] value;
+    @(posedge clk);
+    #2.0;
+    rst_n = 1'b0;
+    for (int i = 0; i < times; i++) begin
+      mbist_access(1'b0, value);
+      if (i == 0 && value !== 16'h0003)
+        fail($sformatf("%s: MBIST register %04h in reset before the first fall", where, value));
+      if (i > 0 && value !== 16'h0001)
+        fail($sformatf("%s: MBIST register %04h in reset after raise %0d", where, value, i));
+      mbist_access(1'b1, value);
+      if (value[MBIST_REQUEST] !== 1'b0)
+        fail($sformatf("%s: MBIST register %04h in reset after fall %0d", where, value, i + 1));
+    end
+    mbist_access(1'b1, value);
+    if (value !== 16'h0001)
+      fail($sformatf("%s: MBIST register %04h in reset after raise %0d", where, value, times));
+    clocks(4);
+    #2.0;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  task automatic test_mbist_tag();
+    string macros [4] = '{"gen_bank[3]", "u_table_if", "gen_bank[10]", "gen_bank[0]"};
+    int addresses [4] = '{700, 512, 2047, 0};
+    int bits [4] = '{17, 34, 63, 0};
+    logic [12:0] masks [4] = '{13'h0008, 13'h1000, 13'h0400, 13'h0001};
+    int carriers [] = '{0, 5, 17, 300, 639};
+    int repeats [] = '{1, 2, 4};
+    logic [15:0] value;
+    longint release_cycle;
+    int rises;
+    string where;
+    watchdog_cycles = 400000;
+    ready_window_max = 2 * CLEAR_CYCLES + MARCH_CYCLES + 100;
+    warm_up(16);
+    mbist_clear_possible = 1'b1;
+
+    // a finished run on clean memories
+    mbist_access(1'b1, value);
+    if (value !== 16'h0000)
+      fail($sformatf("MBIST register %04h before the first request", value));
+    mbist_new_run("first run", cycle, '0);
+
+    // request lowered and raised 1 to 4 times in reset, a stuck bit in the new run only
+    for (int times = 1; times <= 4; times++) begin
+      where = $sformatf("%0d falls and raises in reset", times);
+      if (times > 1) begin
+        mbist_access(1'b0, value);
+        mbist_expect($sformatf("result before %s", where), value, masks[times - 2]);
+        mbist_access(1'b1, value);
+        if (value !== 16'h0000)
+          fail($sformatf("%s: MBIST register %04h after the request fell", where, value));
+        mbist_new_run($sformatf("clean run before %s", where), cycle, '0);
+      end
+      tb_fault_pkg::set_fault(macros[times - 1], addresses[times - 1], bits[times - 1], times % 2);
+      mbist_toggle_in_reset(where, times, release_cycle);
+      mbist_new_run(where, release_cycle, masks[times - 1]);
+      tb_fault_pkg::clear_fault();
+
+      // core reset after a finished run: the result stays, where a new run would now read clean
+      if (times == 1) begin
+        ready_window_max = CLEAR_CYCLES + 8;
+        pulse_core_reset(4);
+        wait_ready();
+        mbist_access(1'b1, value);
+        mbist_expect("core reset after a finished run", value, masks[0]);
+        ready_window_max = 2 * CLEAR_CYCLES + MARCH_CYCLES + 100;
+      end
+    end
+
+    // TAP reset after a finished run: request and result cleared, no run
+    max_low_stretch = 0;
+    pulse_tap_reset(4);
+    tap_logic_reset();
+    mbist_access(1'b0, value);
+    if (value !== 16'h0000)
+      fail($sformatf("TAP reset after a finished run: MBIST register %04h", value));
+    clocks(200);
+    if (max_low_stretch > 0)
+      fail($sformatf("TAP reset after a finished run: in_ready fell for %0d cycles", max_low_stretch));
+
+    // TAP reset during a run: aborted, request and table cleared
+    tb_fault_pkg::set_fault("gen_bank[7]", 5, 5, 1'b1);
+    mbist_access(1'b1, value);
+    while (in_ready !== 1'b0)
+      @(posedge clk);
+    clocks(3000);
+    pulse_tap_reset(4);
+    wait_ready(2 * CLEAR_CYCLES);
+    clocks(2);
+    if (last_low_stretch >= MARCH_CYCLES)
+      fail($sformatf("TAP reset during a run: in_ready low for %0d cycles, the run was not aborted", last_low_stretch));
+    tap_logic_reset();
+    mbist_access(1'b0, value);
+    if (value !== 16'h0000)
+      fail($sformatf("TAP reset during a run: MBIST register %04h", value));
+    apply_table_clear();
+    table_check("table after a TAP reset during a run");
+    tb_fault_pkg::clear_fault();
+
+    // core reset during a run: the run restarts, and the stuck bit seen before the reset is forgotten
+    tb_fault_pkg::set_fault("gen_bank[2]", 9, 30, 1'b1);
+    mbist_access(1'b1, value);
+    while (in_ready !== 1'b0)
+      @(posedge clk);
+    clocks(5000);
+    tb_fault_pkg::clear_fault();
+    pulse_core_reset(4);
+    mbist_new_run("core reset during a run", cycle, '0);
+
+    // core reset right after A_BIST_EN rises, which leaves A_BIST_EN high for a single edge
+    rises = tb_fault_pkg::select_rises;
+    mbist_raise_again("core reset as A_BIST_EN rises");
+    wait (tb_fault_pkg::select_rises != rises);
+    #2.0;
+    rst_n = 1'b0;
+    #(4 * period_ns);
+    rst_n = 1'b1;
+    mbist_new_run("core reset as A_BIST_EN rises", cycle, '0);
+
+    // both resets during a run: aborted, nothing restarts
+    mbist_raise_again("both resets during a run");
+    while (in_ready !== 1'b0)
+      @(posedge clk);
+    clocks(3000);
+    ready_window_max = CLEAR_CYCLES + 8;
+    pulse_both_resets(4);
+    wait_ready();
+    tap_logic_reset();
+    mbist_access(1'b0, value);
+    if (value !== 16'h0000)
+      fail($sformatf("both resets during a run: MBIST register %04h", value));
+    table_check("table after both resets during a run");
+    mbist_clear_possible = 1'b0;
+
+    // function after the runs
+    push_traffic(carriers, repeats, 4);
+    drain();
+    status_check("mbist_tag");
+  endtask
+
   // full load
 
   task automatic test_workload();
@@ -1749,8 +1939,32 @@ module popa_rcr_tb;
   endtask
 
 
+  // carrier table as the table macro holds it, against the model
+  function automatic void table_check(string where);
+    logic [63:0] stored;
+    logic [63:0] expected;
+    int mismatches;
+    mismatches = 0;
+    for (int carrier = 0; carrier < TABLE_WORDS; carrier++) begin
+      stored = tb_fault_pkg::table_image[carrier];
+      expected = model.get_table_word(carrier);
+      if (stored !== expected) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("%s: table word of carrier %0d is %016h (phase %0d, frequency %0d, repeat index %0d), the model's is %016h (phase %0d, frequency %0d, repeat index %0d)",
+                         where, carrier, stored, stored[15:0], $signed(stored[31:16]), stored[59:58],
+                         expected, expected[15:0], $signed(expected[31:16]), expected[59:58]));
+      end
+    end
+    if (mismatches > 4)
+      fail($sformatf("%s: %0d table words differ from the model", where, mismatches));
+    else if (mismatches == 0)
+      note($sformatf("%s: %0d table words as the model has them", where, TABLE_WORDS));
+  endfunction
+
   // final report
   task automatic finish_run();
+    table_check("table at the end");
     if (actual_queue.size() > 0)
       fail($sformatf("%0d output beats without a reference at the end", actual_queue.size()));
     if (expected_queue.size() > 0)
@@ -1802,6 +2016,7 @@ module popa_rcr_tb;
       "tap":          test_tap();
       "mbist":        test_mbist();
       "mbist_fault":  test_mbist_fault();
+      "mbist_tag":    test_mbist_tag();
       "workload":     test_workload();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

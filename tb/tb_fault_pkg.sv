@@ -11,6 +11,16 @@ package tb_fault_pkg;
   bit    checks_armed  = 1'b0;
   int    model_errors  = 0;
 
+  // the bench's clk and core reset assertions, for the clock rule of the models
+  bit    reference_clock = 1'b0;
+  int    core_resets     = 0;
+
+  // rises of A_BIST_EN, counted by every model
+  int    select_rises    = 0;
+
+  // words as the table model stores them
+  logic [63:0] table_image [1024];
+
   function automatic void set_fault(string macro, int address, int bit_index, bit value);
     fault_macro   = macro;
     fault_address = address;
