@@ -64,16 +64,18 @@ module mbist_controller (
   logic        last_op;
 
   // crossings from the tap
+  // the request and its tag have no core reset, so that a request lowered
+  // while rst_n is low still clears the result
   sync_2ff u_sync_request (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (mbist_request),
     .q     (request_sync)
   );
 
   sync_2ff u_sync_tag (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (mbist_tag),
     .q     (tag_sync)
   );
@@ -253,18 +255,24 @@ module mbist_controller (
   end
 
   // result registers without core reset
+  // done and the fail flags are cleared whenever the synchronized request is
+  // low, so that a request raised again always starts a new run
   always_ff @(posedge clk) begin
-    bist_clear <= clear_result || (state == CLEAR);
+    bist_clear <= !request_sync || (state == CLEAR);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!request_sync || (state == CLEAR)) begin
+      mbist_done <= 1'b0;
+    end else if ((state == FINISH) && !aborted) begin
+      mbist_done <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (clear_result) begin
-      mbist_done     <= 1'b0;
       mbist_done_tag <= 1'b0;
-    end else if ((state == CLEAR) || abandon) begin
-      mbist_done <= 1'b0;
     end else if ((state == FINISH) && !aborted && request_sync) begin
-      mbist_done     <= 1'b1;
       mbist_done_tag <= run_tag;
     end
   end
