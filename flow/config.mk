@@ -151,3 +151,6 @@ export ECO_ROUNDS = 2
 # decap within this distance (um) of a new cell is removed, and no cell moves further than the limit (um, x and y)
 export ECO_DECAP_CLEARANCE = 4
 export ECO_MAX_DISPLACEMENT = 60 10
+
+# metal-only change of a released layout
+export ECO_TOP_ROUTING_LAYER = Metal5

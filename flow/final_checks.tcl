@@ -119,6 +119,7 @@ if {$short > 0} {
 }
 
 # the farthest row site from the far corner of a spare group's outline, on every fourth row
+# This is a quick look after the route that takes every group as it stands; check-spares judges whole groups.
 set farthest 0.0
 set farthest_place {}
 foreach sample $samples {
@@ -135,10 +136,10 @@ foreach sample $samples {
   }
 }
 set farthest [expr {$farthest / $dbu}]
-puts [format "final_checks: %d spare groups, farthest row site %.1f um from a whole group, at %s um" \
+puts [format "final_checks: %d spare groups, farthest row site %.1f um from a group's outline, at %s um" \
   [dict size $groups] $farthest $farthest_place]
 if {[dict size $groups] == 0 || $farthest > $::env(SPARE_REACH)} {
-  lappend misses [format "a row site lies %.1f um from the nearest whole spare group" $farthest]
+  lappend misses [format "a row site lies %.1f um from the nearest spare group's outline" $farthest]
 }
 
 # spares stay off the scan chains

@@ -5,8 +5,57 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 # the copied netlist is never made again within one call, or every stage would run anew
 LAYOUT_KEEP_NETLIST = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: layout-synth layout-floorplan layout-global-place layout-place layout-cts layout-route layout-final \
+.PHONY: base-1.0 layout-revision layout-revision-fill layout-revision-check layout-synth layout-floorplan layout-global-place layout-place layout-cts layout-route layout-final \
   layout-eco layout-fill layout-picture layout-final-check layout-check layout-clean views
+
+# release 1.0, rebuilt from its own commit, is the start of the metal-only change of release 1.1
+RELEASE_1_0 = 7422af261aa623e59cfdbc9c18eb7cb6cc140836
+BASE_DIR = $(abspath build/base-1.0)
+BASE_RESULTS = $(BASE_DIR)/build/flow_b/results/ihp-sg13g2/popa_rcr/base
+BASE_CHECKSUM = runs/base-1.0.sha256
+# The export is built once, because the release's own layout-eco changes its own input, and its final
+# DEF must match the checksum of release 1.0's.
+base-1.0:
+	@git cat-file -e $(RELEASE_1_0)^{commit} 2>/dev/null || \
+	  { echo "base-1.0: release 1.0 (commit $(RELEASE_1_0)) is not in this checkout's history"; exit 1; }
+	if [ "$$(cat $(BASE_DIR)/.exported 2>/dev/null)" != "$(RELEASE_1_0)" ]; then \
+	  rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR) && git archive $(RELEASE_1_0) | tar -x -C $(BASE_DIR) && \
+	  echo $(RELEASE_1_0) > $(BASE_DIR)/.exported; fi
+	[ -f $(BASE_DIR)/.built ] || { $(MAKE) --no-print-directory -C $(BASE_DIR) layout-eco views > $(BASE_DIR)/build.log 2>&1 && touch $(BASE_DIR)/.built; } || \
+	  { tail -30 $(BASE_DIR)/build.log; exit 1; }
+	cd $(BASE_RESULTS) && sha256sum -c $(abspath $(BASE_CHECKSUM))
+
+# release 1.1: the metal-only change on release 1.0's final database, in a flow variant of its own
+ECO_RESULTS = $(abspath build/flow_b/results/ihp-sg13g2/popa_rcr/eco)
+# the layout that is handed over, from which the views and the own checks are made
+FINAL_RESULTS = $(ECO_RESULTS)
+ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco
+layout-revision: base-1.0
+	rm -rf $(ECO_RESULTS) build/flow_b/logs/ihp-sg13g2/popa_rcr/eco build/flow_b/objects/ihp-sg13g2/popa_rcr/eco \
+	  build/flow_b/reports/ihp-sg13g2/popa_rcr/eco && mkdir -p $(ECO_RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=8_metal_eco
+	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW) do-6_report do-gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-revision-fill
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-picture PICTURE_RESULTS=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-revision-check
+
+# release 1.0's front-end fill as it was, and its metal fill again only where the metal changed
+ECO_FILL_DIR = $(abspath build/flow_b/objects/eco_fill)
+BASE_FILL_DIR = $(BASE_DIR)/build/flow_b/objects/fill
+layout-revision-fill:
+	rm -rf $(ECO_FILL_DIR) && mkdir -p $(ECO_FILL_DIR)
+	cp $(BASE_FILL_DIR)/feol.gds $(ECO_FILL_DIR)/feol.gds
+	printf '%s\n' $(filter-out feol,$(FILL_PARTS)) | xargs -P $(words $(FILL_PARTS)) -I{} $(FILL_PYTHON) flow/fill.py revise \
+	  $(ECO_RESULTS)/6_1_merged.gds $(ECO_FILL_DIR)/{}.gds RM_IHPSG13 {} $(BASE_RESULTS)/6_1_merged.gds $(BASE_FILL_DIR)/{}.gds
+	$(FILL_PYTHON) flow/fill.py merge $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds RM_IHPSG13 \
+	  $(foreach part,$(FILL_PARTS),$(ECO_FILL_DIR)/$(part).gds)
+
+layout-revision-check:
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/final_checks.tcl) RUN_LOG_NAME_STEM=final_checks \
+	  FINAL_CHECK_INPUT=$(ECO_RESULTS)/6_final.odb
 
 layout-synth:
 	$(LAYOUT_FLOW) $(FLOW_RESULTS)/1_synth.odb
@@ -61,8 +110,9 @@ layout-final-check:
 	  FINAL_CHECK_INPUT=$(or $(FINAL_CHECK_INPUT),$(FLOW_RESULTS)/6_final.odb)
 
 # a small picture of the routed block, drawn by OpenROAD from the final DEF
+PICTURE_RESULTS ?= $(FLOW_RESULTS)
 layout-picture:
-	cd build/flow_b && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_final.def \
+	cd build/flow_b && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_RESULTS)/6_final.def \
 	  PICTURE_FILE=$(abspath build/flow_b/final.png) PICTURE_RESOLUTION=4.0 \
 	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  ADDITIONAL_LEFS="$(foreach name,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(name).lef)" \
@@ -75,7 +125,7 @@ layout-check:
 layout-clean:
 	rm -rf build/flow_b/results build/flow_b/logs build/flow_b/reports build/flow_b/objects
 
-# hand-off views of the final layout, each timing view in a session of its own with one corner loaded
+# hand-off views of the handed-over layout, each timing view in a session of its own with one corner loaded
 VIEWS_DIR = $(abspath build/views)
 # the logs stay beside the views, so that the layout's run folder is only read
 VIEWS_LOG_DIR = $(abspath build/views_logs)
@@ -90,16 +140,16 @@ VIEW_LIBS_fast = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach name,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(PLATFORM_LIB)/$(name)_fast_1p32V_m55C.lib)
 
 views:
-	test -f $(FLOW_RESULTS)/6_final.odb && test -f $(FLOW_RESULTS)/6_final.gds
+	test -f $(FINAL_RESULTS)/6_final.odb && test -f $(FINAL_RESULTS)/6_final.gds
 	rm -rf $(VIEWS_DIR) $(VIEWS_LOG_DIR) && mkdir -p $(VIEWS_DIR)/work $(VIEWS_LOG_DIR)
 	$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_FLOW) $(LAYOUT_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	  LOG_DIR=$(VIEWS_LOG_DIR) RUN_LOG_NAME_STEM=views_$(corner) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(corner) VIEW_MAIN_CORNER=typ \
-	  VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))" VIEW_DATABASE=$(FLOW_RESULTS)/6_final.odb \
+	  VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))" VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb \
 	  VIEW_SDC=$(abspath constraints/func.sdc) || exit 1;)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/popa_rcr.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/popa_rcr.gds
 	$(foreach mode,$(VIEW_MODES),$(LAYOUT_FLOW) $(LAYOUT_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
 	  LOG_DIR=$(VIEWS_LOG_DIR) RUN_LOG_NAME_STEM=views_sdc_$(mode) VIEW_MODE=$(mode) VIEW_LIB_FILES="$(VIEW_LIBS_typ)" \
-	  VIEW_DATABASE=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/popa_rcr_typ.spef \
+	  VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/popa_rcr_typ.spef \
 	  VIEW_SDC=$(abspath constraints/$(mode).sdc) VIEW_SDC_OUTPUT=$(VIEWS_DIR)/popa_rcr_$(mode).sdc || exit 1;)
 	rm -rf $(VIEWS_DIR)/work
 	ls -l $(VIEWS_DIR)

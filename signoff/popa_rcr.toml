@@ -3,8 +3,15 @@ design = "design.json"
 
 [files]
 synth = "build/synth/popa_rcr.v"
-def = "build/flow_b/results/ihp-sg13g2/popa_rcr/base/6_final.def"
-gds = "build/flow_b/results/ihp-sg13g2/popa_rcr/base/6_final.gds"
+def = "build/flow_b/results/ihp-sg13g2/popa_rcr/eco/6_final.def"
+gds = "build/flow_b/results/ihp-sg13g2/popa_rcr/eco/6_final.gds"
+
+# release 1.1 changes only metal and vias below TopMetal1 of release 1.0's layout
+[frozen]
+start = "build/base-1.0/build/flow_b/results/ihp-sg13g2/popa_rcr/base/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["TopMetal1"]
+reason = "release 1.1 is a metal-only change of release 1.0, whose base layers, pins, outline, supply grid and supply pins the chip already holds"
 
 # modes
 [[mode]]
@@ -66,7 +73,7 @@ reason = "the scan flops are swapped in after the floorplan and the chains are s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.mbist_request", "u_tap.mbist_tag"]
-reason = "MBIST run request and run tag are tck levels, each into its own sync_2ff on clk"
+reason = "MBIST run request and run tag are tck levels, each into its own sync_2ff on clk. Neither synchronizer has a core reset, so that a request lowered while rst_n is low still clears the MBIST result."
 
 [[crossing]]
 scheme = "synchroniser"
