@@ -73,24 +73,111 @@ write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 # the netlist keeps the supply pins and the decap cells for the chip's netlist compare; the fill cells hold no devices
 write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $views/$::env(DESIGN_NAME).v
 
+# spare map, with the state of each cell
 set dbu [$block getDbUnitsPerMicron]
 set groups [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
     dict lappend groups $group $inst
+    set member([$inst getName]) $group
   }
 }
-set map [open $views/$::env(DESIGN_NAME)_spares.txt w]
-puts $map "# group instance cell x_um y_um orientation"
-foreach group [lsort -integer [dict keys $groups]] {
-  foreach inst [dict get $groups $group] {
-    lassign [$inst getLocation] x y
-    puts $map [format "%d %s %s %.3f %.3f %s" $group [$inst getName] [[$inst getMaster] getName] \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
-  }
-}
-close $map
 if {[dict size $groups] == 0} {
   error "views: no spare groups in the database"
 }
-puts "views: [dict size $groups] spare groups in $views/$::env(DESIGN_NAME)_spares.txt"
+set declared [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+foreach name $declared {
+  if {![info exists member($name)]} {
+    error "views: SPARE_USED names $name, which is no spare cell"
+  }
+}
+
+# A cell is used when it is declared, when an input leaves the supplies and tie nets, or when it drives
+# a pin outside its group. A group is split when its outline exceeds twice its cells' summed width, as
+# in check-spares.
+proc spare_used {inst group} {
+  global member
+  set tie [string match sg13g2_tie* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set drivers {}
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend drivers [[[$driver getInst] getMaster] getName]
+        }
+      }
+      if {[llength $drivers] != 1 || ![string match sg13g2_tie* $drivers] || [llength [$net getBTerms]] > 0} {
+        return 1
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {[llength [$net getBTerms]] > 0} {
+        return 1
+      }
+      foreach load [$net getITerms] {
+        set other [[$load getInst] getName]
+        if {$load ne $iterm && [$load isInputSignal] && !($tie && [info exists member($other)] && $member($other) eq $group)} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set kinds {^sg13g2_tielo ^sg13g2_tiehi ^sg13g2_nand ^sg13g2_nor ^sg13g2_inv ^sg13g2_mux {^sg13g2_s?dfr} ^sg13g2_buf}
+set counts [dict create whole 0 used 0 split 0 partial 0]
+set map [open $views/$::env(DESIGN_NAME)_spares.txt w]
+puts $map "# group instance cell x_um y_um orientation state (whole, used, split, partial)"
+foreach group [lsort -integer [dict keys $groups]] {
+  set insts [dict get $groups $group]
+  set used {}
+  set width 0
+  set masters {}
+  set xs {}
+  set ys {}
+  set placed 1
+  foreach inst $insts {
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+      set placed 0
+    }
+    if {[$inst getName] in $declared || [spare_used $inst $group]} {
+      lappend used $inst
+    }
+    set width [expr {$width + [[$inst getMaster] getWidth]}]
+    lappend masters [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set split [expr {$spread > 2 * $width}]
+  set complete 1
+  foreach pattern $kinds {
+    if {[lsearch -regexp $masters $pattern] < 0} {
+      set complete 0
+    }
+  }
+  if {$split} {
+    set state split
+  } elseif {[llength $used] > 0 || !$complete || !$placed} {
+    set state partial
+  } else {
+    set state whole
+  }
+  if {[llength $used] > 0} {
+    dict incr counts used
+  }
+  dict incr counts $state
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    puts $map [format "%d %s %s %.3f %.3f %s %s" $group [$inst getName] [[$inst getMaster] getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [expr {$inst in $used ? "used" : $state}]]
+  }
+}
+close $map
+puts "views: [dict size $groups] spare groups in $views/$::env(DESIGN_NAME)_spares.txt, [dict get $counts whole] whole,\
+  [dict get $counts used] with used cells, [dict get $counts split] split"
