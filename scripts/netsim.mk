@@ -3,7 +3,8 @@ NETSIM_TOOLS_MK ?= $(NETSIM_ROOT)/tools/netsim.mk
 include $(NETSIM_TOOLS_MK)
 
 NETSIM_DIR ?= $(NETSIM_ROOT)/build/netsim
-NETSIM_RESULTS ?= $(NETSIM_ROOT)/build/flow_b/results/ihp-sg13g2/popa_rcr/base
+# the handed-over layout, release 1.1's metal-only revision
+NETSIM_RESULTS ?= $(NETSIM_ROOT)/build/flow_b/results/ihp-sg13g2/popa_rcr/eco
 # the routed database once it exists, else the placed one
 NETSIM_DB ?= $(firstword $(wildcard $(NETSIM_RESULTS)/6_final.odb) $(NETSIM_RESULTS)/3_place.odb)
 NETLIST ?= $(NETSIM_DIR)/popa_rcr.v
@@ -15,7 +16,15 @@ NETSIM_CASES = NETSIM_SIM='$(NETSIM_SIM)' NETSIM_OUT=$(NETSIM_DIR) $(NETSIM_ROOT
 # one run for each macro with one stuck bit (12 is the table, which has 1,024 words)
 MBIST_FAULTS = 0 1 2 3 4 5 6 7 8 9 10 11 12
 
-.PHONY: netsim-netlist sim-netlist sim-scan sim-xcheck sim-mbist sim-mbist-activity sim-cases
+# a stuck bit in the macro that the shell variable macro names, and its flag alone expected
+MBIST_FAULT_ARGS = +fault=$$macro +expected_fail=$$macro \
+  +fault_address=$$(( (macro * 160 + 37) % (macro == 12 ? 1024 : 2048) )) \
+  +fault_bit=$$(( (macro * 5 + 3) % 64 )) +fault_value=$$(( macro % 2 ))
+
+# times the request is lowered and raised with rst_n low between a clean run and a faulty one
+MBIST_TAG_TOGGLES = 1 2 3 4
+
+.PHONY: netsim-netlist sim-netlist sim-scan sim-xcheck sim-mbist sim-mbist-tag sim-mbist-activity sim-cases
 
 # written on every call, because a database named by NETSIM_DB may be older than the last netlist
 netsim-netlist:
@@ -29,7 +38,7 @@ ifeq ($(NETLIST),$(NETSIM_DIR)/popa_rcr.v)
 NETSIM_NETLIST_STEP = netsim-netlist
 endif
 
-sim-netlist: sim-scan sim-xcheck sim-mbist
+sim-netlist: sim-scan sim-xcheck sim-mbist sim-mbist-tag
 
 sim-scan: $(NETSIM_NETLIST_STEP)
 	$(NETSIM_RUN) scan shift $(NETLIST)
@@ -41,9 +50,16 @@ sim-mbist: $(NETSIM_NETLIST_STEP)
 	$(NETSIM_RUN) mbist clean $(NETLIST)
 	status=0; \
 	for macro in $(MBIST_FAULTS); do \
-	  $(NETSIM_RUN) mbist fault_$$macro $(NETLIST) +fault=$$macro +expected_fail=$$macro \
-	    +fault_address=$$(( (macro * 160 + 37) % (macro == 12 ? 1024 : 2048) )) \
-	    +fault_bit=$$(( (macro * 5 + 3) % 64 )) +fault_value=$$(( macro % 2 )) || status=1; \
+	  $(NETSIM_RUN) mbist fault_$$macro $(NETLIST) $(MBIST_FAULT_ARGS) || status=1; \
+	done; \
+	exit $$status
+
+# the stuck bit moves from bank 3 to the table as the toggles rise from 1 to 4
+sim-mbist-tag: $(NETSIM_NETLIST_STEP)
+	status=0; \
+	for toggles in $(MBIST_TAG_TOGGLES); do \
+	  macro=$$(( toggles * 3 )); \
+	  $(NETSIM_RUN) mbist tag_$$toggles $(NETLIST) +tag_toggles=$$toggles $(MBIST_FAULT_ARGS) || status=1; \
 	done; \
 	exit $$status
 

@@ -83,6 +83,15 @@ make_case fail_flag_low --instance "$(flop_named 'gen_bank[5].u_bank_if.bist_fai
 expect_fail fail_flag_low mbist fail_flag_low "$cases/fail_flag_low.v" "${bank_fault[@]}" +expected_fail=5
 expect_fail stuck_bit_unexpected mbist stuck_bit_unexpected "$netlist" "${bank_fault[@]}"
 
+# run tag: a request that cannot be lowered, and a tag that never toggles, which a read just after a
+# lowering shows as the earlier result
+tag_case=(+tag_toggles=1 +fault=3 +expected_fail=3 +fault_address=517 +fault_bit=18 +fault_value=1)
+make_case request_high --instance "$(flop_named 'u_tap.mbist_request')" --pin D --value 1
+expect_fail request_high mbist request_high "$cases/request_high.v" "${tag_case[@]}"
+
+make_case tag_stuck --instance "$(flop_named 'u_tap.mbist_tag')" --pin D --value 0
+expect_fail tag_stuck mbist tag_stuck "$cases/tag_stuck.v" "${tag_case[@]}"
+
 make_case request_low --instance "$(flop_named 'u_tap.mbist_request')" --pin D --value 0
 expect_fail request_low mbist request_low "$cases/request_low.v"
 NETSIM_TIME_LIMIT=2 expect_fail wall_time_out mbist wall_time_out "$cases/request_low.v"

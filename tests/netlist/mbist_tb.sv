@@ -13,6 +13,7 @@ module mbist_tb;
   // a run is some 23,000 clk cycles, and a poll takes 26 tck periods
   localparam int      POLL_GAP_CYCLES = 200;
   localparam int      CLEAR_CYCLES = 1100;
+  localparam int      MARCH_CYCLES = 20480;
   localparam realtime TIME_OUT = 2ms;
 
   logic        clk     = 1'b0;
@@ -84,6 +85,9 @@ module mbist_tb;
   string       activity_file = "";
   longint      dump_cycle = -1;
   logic [2:0]  element;
+  int          tag_toggles = 0;
+  bit          watch_done = 1'b0;
+  longint      controller_done_cycle = -1;
 
   always @(posedge clk)
     clk_cycles++;
@@ -105,8 +109,72 @@ module mbist_tb;
     if (dump_cycle >= 0)
       $display("march element counter %0d at clk cycle %0d of the dump", element, clk_cycles - dump_cycle);
 
-  initial begin
+  // done of the controller itself, so that a done read through the TAP can be matched to a finished run
+  always @(posedge dut.\u_mbist.mbist_done )
+    if (watch_done && controller_done_cycle < 0)
+      controller_done_cycle = clk_cycles;
+
+  task automatic apply_fault();
     string macro;
+    macro = fault == TABLE ? "u_table_if" : $sformatf("gen_bank[%0d]", fault);
+    tb_fault_pkg::set_fault(macro, fault_address, fault_bit, fault_value[0]);
+    if (fault_address < 0)
+      $display("stuck-at-%0d on bit %0d of every word of %s", fault_value, fault_bit, flag_name(fault));
+    else
+      $display("stuck-at-%0d on bit %0d of word %0d of %s", fault_value, fault_bit, fault_address, flag_name(fault));
+  endtask
+
+  // the poll shifts the request in again, so that it stays high
+  task automatic poll_until_done(input bit new_run);
+    do begin
+      repeat (POLL_GAP_CYCLES) @(posedge clk);
+      tap_data(MBIST_LENGTH, 32'h0001, captured);
+      polls++;
+      if ($isunknown(captured[15:0]))
+        $fatal(1, "MBIST FAIL: unknown bits in the MBIST register, %b", captured[15:0]);
+      if (!captured[1] && captured[15:2] !== '0)
+        $fatal(1, "MBIST FAIL: fail flags %b read before done", captured[14:2]);
+      if (new_run && captured[1] && controller_done_cycle < 0)
+        $fatal(1, "MBIST FAIL: done read %0d clk cycles after the release of rst_n, before the controller finished a new run, register %h (the earlier result)",
+               clk_cycles - start_cycle, captured[15:0]);
+    end while (!captured[1]);
+    $display("done after %0d clk cycles and %0d polls, register %h", clk_cycles - start_cycle, polls, captured[15:0]);
+  endtask
+
+  task automatic check_result(input logic [12:0] expected);
+    if (captured[0] !== 1'b1)
+      $fatal(1, "MBIST FAIL: request reads %b", captured[0]);
+    for (int flag = 0; flag < MACROS; flag++)
+      if (captured[2 + flag] !== expected[flag])
+        $error("MBIST FAIL: fail flag of %s is %b, expected %b", flag_name(flag), captured[2 + flag], expected[flag]);
+    if (tb_fault_pkg::model_errors != 0)
+      $error("MBIST FAIL: %0d memory accesses next to a change of A_BIST_EN", tb_fault_pkg::model_errors);
+    if (captured[14:2] !== expected || captured[15] !== 1'b0 || tb_fault_pkg::model_errors != 0)
+      $fatal(1, "MBIST FAIL: fail flags %b, expected %b", captured[14:2], expected);
+
+    // the table is cleared again after the run, and only then does in_ready rise
+    for (int cycle = 0; in_ready !== 1'b1; cycle++) begin
+      if (cycle == CLEAR_CYCLES)
+        $fatal(1, "MBIST FAIL: in_ready did not rise within %0d cycles of done", CLEAR_CYCLES);
+      @(posedge clk);
+    end
+  endtask
+
+  // The scans follow each other with the least gap, so that a read just after a lowering is covered
+  // by the tag alone. Only the first scan may still read done.
+  task automatic check_toggle(input int scan, input logic request);
+    logic [15:0] expected;
+    expected = {14'd0, scan == 1, request};
+    if ($isunknown(captured[15:0]))
+      $fatal(1, "MBIST FAIL: unknown bits in the MBIST register in scan %0d with rst_n low, %b", scan, captured[15:0]);
+    if (scan > 1 && captured[1])
+      $fatal(1, "MBIST FAIL: done reads 1 in scan %0d with rst_n low, register %h (the earlier result)", scan, captured[15:0]);
+    if (captured[15:0] !== expected)
+      $fatal(1, "MBIST FAIL: register %h in scan %0d with rst_n low, expected %h", captured[15:0], scan, expected);
+  endtask
+
+  initial begin
+    string toggles;
 
     void'($value$plusargs("fault=%d", fault));
     void'($value$plusargs("fault_address=%d", fault_address));
@@ -114,17 +182,15 @@ module mbist_tb;
     void'($value$plusargs("fault_value=%d", fault_value));
     void'($value$plusargs("expected_fail=%d", expected_fail));
     void'($value$plusargs("activity=%s", activity_file));
+    void'($value$plusargs("tag_toggles=%d", tag_toggles));
     if (fault >= MACROS || expected_fail >= MACROS)
       $fatal(1, "MBIST FAIL: no macro %0d", fault >= MACROS ? fault : expected_fail);
+    if (tag_toggles < 0 || (tag_toggles > 0 && fault < 0))
+      $fatal(1, "MBIST FAIL: +tag_toggles=%0d needs a count of 1 or more and a +fault", tag_toggles);
 
-    if (fault >= 0) begin
-      macro = fault == TABLE ? "u_table_if" : $sformatf("gen_bank[%0d]", fault);
-      tb_fault_pkg::set_fault(macro, fault_address, fault_bit, fault_value[0]);
-      if (fault_address < 0)
-        $display("stuck-at-%0d on bit %0d of every word of %s", fault_value, fault_bit, flag_name(fault));
-      else
-        $display("stuck-at-%0d on bit %0d of word %0d of %s", fault_value, fault_bit, fault_address, flag_name(fault));
-    end
+    // with toggles the fault waits for the second run, so that the first run's result differs from it
+    if (fault >= 0 && tag_toggles == 0)
+      apply_fault();
     expected_fails = '0;
     if (expected_fail >= 0)
       expected_fails[expected_fail] = 1'b1;
@@ -137,6 +203,10 @@ module mbist_tb;
     tb_fault_pkg::checks_armed = 1'b1;
 
     tap_reset();
+    if (tag_toggles > 0) begin
+      tap_data(32, 32'h0, captured);
+      $display("IDCODE %h", captured);
+    end
     tap_instruction(MBIST, instruction);
     if (instruction !== 4'b0001)
       $fatal(1, "MBIST FAIL: instruction register captured %b, not 0001", instruction);
@@ -147,39 +217,50 @@ module mbist_tb;
         dump_run();
       join_none
 
-    // the poll shifts the request in again, so that it stays high
-    do begin
-      repeat (POLL_GAP_CYCLES) @(posedge clk);
-      tap_data(MBIST_LENGTH, 32'h0001, captured);
-      polls++;
-      if ($isunknown(captured[15:0]))
-        $fatal(1, "MBIST FAIL: unknown bits in the MBIST register, %b", captured[15:0]);
-      if (!captured[1] && captured[15:2] !== '0)
-        $fatal(1, "MBIST FAIL: fail flags %b read before done", captured[14:2]);
-    end while (!captured[1]);
+    poll_until_done(1'b0);
 
-    $display("done after %0d clk cycles and %0d polls, register %h", clk_cycles - start_cycle, polls, captured[15:0]);
-    if (captured[0] !== 1'b1)
-      $fatal(1, "MBIST FAIL: request reads %b", captured[0]);
-    for (int flag = 0; flag < MACROS; flag++)
-      if (captured[2 + flag] !== expected_fails[flag])
-        $error("MBIST FAIL: fail flag of %s is %b, expected %b", flag_name(flag), captured[2 + flag], expected_fails[flag]);
-    if (tb_fault_pkg::model_errors != 0)
-      $error("MBIST FAIL: %0d memory accesses next to a change of A_BIST_EN", tb_fault_pkg::model_errors);
-    if (captured[14:2] !== expected_fails || captured[15] !== 1'b0 || tb_fault_pkg::model_errors != 0)
-      $fatal(1, "MBIST FAIL: fail flags %b, expected %b", captured[14:2], expected_fails);
-
-    // the table is cleared again after the run, and only then does in_ready rise
-    for (int cycle = 0; in_ready !== 1'b1; cycle++) begin
-      if (cycle == CLEAR_CYCLES)
-        $fatal(1, "MBIST FAIL: in_ready did not rise within %0d cycles of done", CLEAR_CYCLES);
-      @(posedge clk);
+    if (tag_toggles == 0) begin
+      check_result(expected_fails);
+      if (expected_fail < 0)
+        $display("MBIST PASS: every macro passed");
+      else
+        $display("MBIST PASS: %s failed alone, as expected", flag_name(expected_fail));
+      $finish;
     end
 
+    // clean run, then the request toggled with rst_n low and a stuck bit for the next run
+    check_result('0);
+    apply_fault();
+    watch_done = 1'b1;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    tap_data(MBIST_LENGTH, 32'h0000, captured, 1'b1);
+    check_toggle(1, 1'b1);
+    for (int toggle = 1; toggle <= tag_toggles; toggle++) begin
+      tap_data_next(MBIST_LENGTH, 32'h0001, captured, toggle < tag_toggles);
+      check_toggle(2 * toggle, 1'b0);
+      if (toggle < tag_toggles) begin
+        tap_data_next(MBIST_LENGTH, 32'h0000, captured, 1'b1);
+        check_toggle(2 * toggle + 1, 1'b1);
+      end
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    toggles = tag_toggles == 1 ? "once" : $sformatf("%0d times", tag_toggles);
+    $display("request lowered and raised %s with rst_n low, done read 0 from the first lowering on", toggles);
+
+    start_cycle = clk_cycles;
+    polls = 0;
+    poll_until_done(1'b1);
+    if (controller_done_cycle - start_cycle < MARCH_CYCLES)
+      $fatal(1, "MBIST FAIL: the controller set done %0d clk cycles after the release of rst_n, too soon for a run",
+             controller_done_cycle - start_cycle);
+    check_result(expected_fails);
     if (expected_fail < 0)
-      $display("MBIST PASS: every macro passed");
+      $display("MBIST PASS: request lowered and raised %s with rst_n low, every macro passed a new run", toggles);
     else
-      $display("MBIST PASS: %s failed alone, as expected", flag_name(expected_fail));
+      $display("MBIST PASS: request lowered and raised %s with rst_n low, %s failed alone in a new run", toggles, flag_name(expected_fail));
     $finish;
   end
 
