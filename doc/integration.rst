@@ -7,6 +7,78 @@ step below asks the chip team to synthesize, place or route anything inside
 it. Figures name the run that measured them (see runs/), and the views come
 from ``make views`` of the same run.
 
+Revisions
+---------
+
+Release 1.1 is a metal-only change of release 1.0. It corrects the MBIST
+result after a request that was lowered and raised while ``rst_n`` was low,
+and raises the IDCODE version. Every mask below Metal1, the front-end fill,
+the outline, the pins and TopMetal1 are those of release 1.0, so a chip that
+has placed release 1.0 takes release 1.1 without a change at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - IDCODE
+     - ``0x10640001`` (version 1)
+     - ``0x20640001`` (version 2)
+   * - MBIST request lowered and raised while ``rst_n`` is low
+     - Reads as the earlier run when lowered an even number of times, so the
+       host must not do it
+     - Always starts a new run
+   * - LEF
+     - 
+     - Identical to release 1.0's, byte for byte (run revision-1)
+   * - Liberty views
+     - 
+     - The same arcs and pins, with values within 0.61 ps of release 1.0's
+       (run revision-1)
+   * - GDS below Metal1
+     - 
+     - Identical to release 1.0's, front-end fill included
+       (``check-base-layers``, run revision-1)
+   * - Netlist
+     - 
+     - The same cells in the same places, with 11 pins moved to other nets
+       (see the table below)
+   * - Spare cells used
+     - 
+     - None
+
+The change moves these pins. No cell was added, moved, resized or removed, and
+the nets were routed again on Metal2 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Release 1.0 net
+     - Release 1.1 net
+     - Purpose
+   * - ``_057824_/A_N`` (``sg13g2_nand2b_1``)
+     - ``_006049_`` (TAP reset and no request)
+     - ``net4913`` (no request)
+     - Done and the fail flags clear whenever the synchronized request is low
+   * - ``RESET_B`` of ``u_mbist.u_sync_request.meta`` and ``.q``
+     - ``net10874`` (core reset)
+     - ``net1632`` (tie-high of ``mbist_done_tag``)
+     - The request synchronizer runs while ``rst_n`` is low
+   * - ``RESET_B`` of ``u_mbist.u_sync_tag.meta`` and ``.q``
+     - ``net10945`` (core reset)
+     - ``net1631`` (tie-high of ``mbist_done``)
+     - The tag synchronizer runs while ``rst_n`` is low
+   * - ``_048304_/A``, ``_080840_/B``, ``_084137_/A2``, ``_084137_/B1``
+     - ``data_shift[29]``, ``[28]``, ``[29]``, ``[30]``
+     - ``data_shift[30]``, ``[29]``, ``[28]``, ``[29]``
+     - The capture gates of IDCODE bits 28 and 29 trade places
+   * - ``D`` of ``u_tap.data_shift[28]`` and ``[29]``
+     - ``_038631_`` and ``_038633_``
+     - ``_038633_`` and ``_038631_``
+     - IDCODE bit 28 captures 0 and bit 29 captures 1
+
 Views
 -----
 
@@ -240,8 +312,10 @@ notes give every bit.
      - BYPASS
      - 1
 
-IDCODE reads ``0x10640001`` as delivered: version 1, part number ``0x0640``
-and manufacturer field 0. The block's TAP identifies the block, not the chip.
+IDCODE reads ``0x20640001`` in release 1.1 (version 2, part number ``0x0640``,
+manufacturer field 0) and ``0x10640001`` in release 1.0 (version 1), so
+software can tell the two apart. The value is fixed in the layout. The block's
+TAP identifies the block, not the chip.
 The chip puts its own TAP, with its own JEDEC IDCODE, at the device's JTAG
 pins and reaches the block's TAP behind it, in series on its TDI-TDO path or
 through its TAP selection, so that a read of the chip's IDCODE never sees the
@@ -259,9 +333,12 @@ An MBIST run tests all 13 macros in parallel with a March test:
    and every carrier must be configured again.
 
 Traffic stops at the next tile boundary while a run is requested, and starts
-again after the table clear. The host must not lower and raise the request
-while ``rst_n`` is low: the run tag is one bit, so a second request in that
-time reads as the earlier run, whose result would then be returned.
+again after the table clear. A request that is lowered and raised while
+``rst_n`` is low starts a new run after the release, as long as ``clk`` runs
+while the request is low. On version 1 parts (release 1.0, IDCODE
+``0x10640001``) the host must not lower and raise the request while ``rst_n``
+is low: the run tag is one bit there, so a second request in that time reads as
+the earlier run, whose result would then be returned.
 
 Scan
 ----

@@ -59,8 +59,10 @@ Testbench
 compares every output beat, ``out_start`` and ``out_carrier`` with the model
 in order, and checks the handshakes, the gap, the tile period, the reset
 behaviour and the TAP on every cycle. The SRAM models in ``tb/models/`` carry
-the datasheet's idle-cycle rule and a stuck-bit hook. Sign-off runs the eleven
-runs in 40 s.
+the datasheet's idle-cycle rule, the macro clock rule of the specification's
+Memory BIST section and a stuck-bit hook, and the table's model keeps a copy
+of every word it stores. Sign-off runs the twelve runs in 9.1 s (run tag-1),
+of which ``mbist_tag`` takes 1.5 s for 247,169 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -112,10 +114,53 @@ runs in 40 s.
      - A stuck bit in bank 5 and in the table, ``rst_n`` at 20 offsets
        before a capture, ``scan_mode`` raised during a run (all 13 fail)
      - 6
+   * - ``mbist_tag``
+     - A finished run, then the request lowered and raised 1, 2, 3 and 4
+       times while ``rst_n`` is low, each followed by a new run with a stuck
+       bit that the earlier run did not have (bank 3, the table, bank 10,
+       bank 0). ``rst_n`` after a finished run, during a run and as
+       ``A_BIST_EN`` rises, ``trst_n`` after a finished run and during a run,
+       both resets during a run, traffic after the runs
+     -
    * - ``workload``
      - 640 carriers at R = 4, four frames of 85,000 cycles with tiles back to
        back for 73% of each, 46,368 beats compared
      -
+
+After a raise of the request, every capture of the MBIST register must read
+0x0001 until a run started by that raise can have ended (20,480 cycles after
+the request or the release of ``rst_n``). The run must then report exactly the
+stuck bit's macro, and ``in_ready`` must have been low for at least a run and
+a table clear. A ``trst_n`` during a run must leave ``in_ready`` low for less
+than a run, the register at 0x0000 and every table word at zero. A core reset
+after a finished run must leave the result readable, and after a core reset
+during a run the restarted run must report no failure although a stuck bit
+was seen before the reset. On the release 1.0 RTL ``mbist_tag`` fails in the
+cases of two, three and four falls, and only there (run tag-1).
+
+At the end of every run the bench compares all 1,024 words of the table, as
+the table's model stored them, with the model's table: NCO phase, frequency,
+sequence, repeat count, repeat index and the configured bit. No output
+depends on the NCO phase, so this comparison is its only check. An error of
+exactly half a turn in the stored phase (bit 15 inverted) cancels after an
+even number of write-backs of a carrier, so the comparison sees it only when
+some carrier ends a run with an odd number since its configuration.
+``traffic`` and ``resets`` end that way, ``mbist`` does not.
+
+Each memory model judges its clock half a ``clk`` period after every edge
+against the specification's rule: the clock runs at an edge where the macro
+samples an access or ``A_BIST_EN`` high, at the edge before and the edge after
+each change of ``A_BIST_EN``, and at no other edge. An edge next to an
+assertion of ``rst_n`` is not judged, because the asynchronous reset moves the
+enables between the two samples. The rule is judged only in the testbench:
+the netlist simulations' MBIST bench does not drive the models' reference
+clock, so it does not judge it.
+
+The new checks were seen to fail on copies of the RTL with one change each: a
+bank's clock enable tied high, ``select_last`` inverted in the table's enable,
+``select_before`` or ``select_last`` stuck at 0 in a bank's enable, bit 15 of
+the stored NCO phase inverted, no table clear after an aborted run, and fail
+flags not cleared at the start of a run (run tag-1).
 
 Every run prints ``FIGURE tile_cycles 97`` and ``FIGURE pilot_gap_cycles 14``.
 The bench fails with either patch in ``tests/faults/``: the accumulator without
@@ -128,33 +173,36 @@ the unknown-value check.
 Coverage and mutants
 --------------------
 
-Sign-off run signoff-1 measured 99.1% of lines and 96.5% of branches, and
-caught 86.7% of 30 mutants over all modules and 85% of 20 in control logic.
-Seven survivors remain. None changes a port, so they were analysed rather
-than answered with a test:
+Sign-off run tag-1 (``--only bench,coverage,mutants`` on the release 1.1 RTL)
+measured 99.1% of lines and 96.5% of branches, and caught 30 of 30 mutants
+over all modules and 18 of 20 in control logic, with four proved equivalent
+and one set aside. Seventeen more were set aside by rule and redrawn, without
+proof, as changing only a RAM's idle pins, unused reads, the order of words or
+scan mode. Of release 1.0's survivors, the stored NCO phase and the macro
+clock enables are now caught by the table comparison and the clock rule of
+the memory models. In tag-1 these were drawn and caught: bit 15 of
+``phase_next`` inverted (``resets``), ``select_last`` inverted in the table's
+enable (``tap``), and ``select_before`` (``mbist_fault``) and ``select_last``
+(``mbist_tag``) stuck at 0 in a bank's enable. ``access_valid | bist_select``
+stuck at 1 in a bank's enable was not drawn in tag-1; a copy of the RTL with
+it fails ``traffic`` and ``mbist`` on the clock rule. Two survivors remain.
+Neither changes a port, so they were analysed rather than answered with a
+test:
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
      - Why no output changes
-   * - ``bank_interface`` ``select_last`` or ``select_before`` stuck at 0 in
-       the clock enable
-     - The terms overlap: with every select pulse the controller can make
-       (longer than two cycles) the remaining terms still clock the macro in
-       the cycles before and after each ``A_BIST_EN`` change
-   * - ``table_interface`` ``select_last`` inverted, ``bank_interface``
-       ``access_valid | bist_select`` stuck at 1
-     - The macro clock runs in more cycles, with both ports idle
    * - ``bank_interface`` ``~write_q`` stuck at 1 in ``read_issued``
-     - The capture register reloads after a BIST write, when ``A_DOUT`` holds
-       the last read
+     - The capture register also loads after a BIST write, and ``A_DOUT``
+       then still holds the last read, so the register loads the word it
+       already holds
    * - ``dmrs_estimator`` ``quantity_valid`` inverted at ``exponent``
-     - The register then loads in every other cycle, but its input changes
-       only in the next tile's gap, after the tile's last data beat
-   * - ``frequency_loop`` bit 15 of ``phase_next`` inverted
-     - The stored NCO phase is written to the table and read back, and by
-       the specification no output depends on it
+     - ``exponent`` then loads in every cycle but the one after
+       ``power_valid``, so it takes the tile's value one cycle late (gap
+       cycle 7 instead of 6) and then holds it, because ``quantity`` changes
+       only with ``power_valid``. The lanes use it from cycle 19 of the gap.
 
 One earlier survivor (the ``scan_mode`` term of a bank's BIST enable) was
 answered by the ``scan_mode`` case of ``mbist_fault``.
@@ -162,7 +210,7 @@ answered by the ``scan_mode`` case of ``mbist_fault``.
 Netlist simulations
 -------------------
 
-``make sim-netlist`` runs three simulations of the final netlist with the
+``make sim-netlist`` runs four simulations of the final netlist with the
 kit's cell models, without cell delays or timing checks (the simulator runs
 with specify blocks off). Within ``make signoff`` they run on the netlist handed
 over in the views (``popa_rcr.v`` of ``make views``) as it was written, with
@@ -191,6 +239,16 @@ connects added as unused ports. Each check fails on its bad inputs
      - One parallel MBIST run from the TAP on all 13 macros passes, and a
        stuck bit in each macro in turn sets that macro's flag alone
      - a fail flag forced low or high, the request never raised
+   * - ``sim-mbist-tag``
+     - A clean run, then the request lowered and raised 1, 2, 3 and 4 times
+       by DR scans with ``rst_n`` low and ``clk`` running, then a run with a
+       stuck bit (banks 3, 6 and 9, the table). No scan after the first
+       lowering and no poll before the controller's new done may read done,
+       the new run must last a March run, and its flags must be exactly the
+       stuck macro's
+     - the request tied high, the tag stuck at 0, and the release 1.0
+       netlist (``tag_2`` to ``tag_4`` fail, ``done reads 1 in scan 4 with
+       rst_n low, register 0002``)
 
 Layout checks
 -------------
@@ -212,8 +270,9 @@ and each was seen to fail on a damaged copy made by a generator in
      - At least 4% decap in every 100 x 100 um window that is at least half
        rows
    * - ``check-spares``
-     - Every row site within 150 um of a whole spare group, inputs tied,
-       no spare on a chain
+     - Every row site within 150 um of a whole spare group, every input of an
+       unused spare tied to its group's tie cells or a supply, no spare on a
+       chain or a port, and every spare named in ``SPARE_USED`` used
    * - ``check-supply``
      - Six TopMetal1 pins per rail at the north and south edges, nothing on
        TopMetal2, every signal pin on its side
@@ -231,6 +290,26 @@ and each was seen to fail on a damaged copy made by a generator in
      - The committed outline, placeable utilization 52%, halos, pin sides,
        macro orientation, chain count and length, routing layers (on the
        placed database, in CI)
+
+A spare group is whole when it holds its two tie cells, a NAND, a NOR, an
+inverter, a multiplexer, a flop with reset and a buffer, every cell is placed
+and unused, and its outline is no larger on either side than twice the summed
+width of its cells (60.5 um). The flow places a group in one row 30.24 um
+long, and on the release 1.0 layout the legalizer spread no other group
+beyond 45.4 um. A metal-only change names the spares that it connects in
+``SPARE_USED``. A group that holds a named cell is reported as used and a
+group over the size limit as split; neither is a miss by itself, and neither
+counts toward the reach. Group 3 of release 1.0 is split: its logic cells
+stand at x 55 to 75 um, y 831.6 um and its multiplexer, flop and buffer at
+x 369 to 382 um, y 521.6 to 536.8 um. It never served a site of the reach
+figure, whose far-corner measure puts its outline over 150 um from every
+site, so the figure is 140.8 um with or without it, but release 1.0's count
+of 103 whole groups was wrong by one. The check was seen to fail on an untied
+spare, an unnamed spare with a loaded output, a spare tied by another group's
+tie cell, a named spare that is not used, a name that is no spare, and a
+group's buffer moved by 300 um (1,711 sites then beyond 150 um). Not tried: a
+group without one of its cells, an unplaced spare, and a spare that drives a
+scan pin or a port.
 
 ``check-density`` was seen to fail on the GDS without its front-end fill
 (AFil.g at 31.92%, run density-bad-1), and ``layout-check`` on the old
@@ -288,13 +367,25 @@ least zero.
 The Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs only
 bound L. ``make views`` therefore writes L of each clock and corner beside the
 Liberty (``popa_rcr_<corner>_arrival.txt``), measured in the session that
-writes the view with an ideal edge at the clock pin, and the check judges the
-closures at that L and a clock slew of zero. The arcs are read at every data
+writes the view, and the check judges the closures at that L and a clock slew
+of zero. The arcs are read at every data
 slew up to 0.35 ns and at the port's own capacitance plus the 30 fF load. Put
 in with the bound that is worse for each inequality, the tree arcs give a
-sufficient closure, which is reported beside it and not judged. For ``tck``
-the measured L lies 0.005 to 0.035 ns above the ``max_clock_tree_path`` arc at
-every corner, so the tree arcs do not bound it there.
+sufficient closure, which is reported beside it and not judged.
+
+For ``tck`` the measured L lies 0.007 to 0.035 ns above the
+``max_clock_tree_path`` arc at every corner (run tck-1). The session that
+measures L has read ``constraints/func.sdc``, whose driving cell (a
+``sg13g2_buf_8``) stays on the clock ports, so L holds the driving cell's
+delay and the slower tree that its slew gives. The tree arcs start from an
+ideal edge at the pin and are read at a slew of zero. With an ideal edge at
+``tck`` the latest and earliest of the 60 registers equal the arcs to 0.01 ps
+at every corner and the mean lies inside them. ``clk`` carries the same
+offset (0.011 to 0.033 ns), which its wider tree hides. Release 1.1 keeps L
+as measured, so its arrival files equal release 1.0's. Measured at an ideal
+edge, the closures at the mean would fall by up to 0.061 ns (TAP hold at the
+slow corner, 0.555 to 0.494 ns, and ingress hold at the fast corner, 0.170 to
+0.159 ns) and every one would stay positive (run tck-1).
 
 Worst closure in ns at the mean arrival, and by the tree arcs in parentheses
 (run views-1):
