@@ -1,7 +1,7 @@
 # layout checks of the targets that sign-off does not measure
 # the top Makefile includes tools/tools.mk and flow/flow.mk ahead of this file, and scripts/netsim.mk after it
 
-DB ?= $(FLOW_RESULTS)/6_final.odb
+DB ?= $(FINAL_RESULTS)/6_final.odb
 # extracted parasitics beside the database, when the flow wrote them
 SPEF ?= $(wildcard $(basename $(DB)).spef)
 # the testbench's activity of each run, as VCD or SAIF, and the design's instance in it
@@ -20,7 +20,7 @@ CHECK_DIR = build/checks
 CHECK_ENV = CHECK_INPUT=$(abspath $(DB)) CHECK_WORK=$(abspath $(CHECK_DIR))
 CHECK_COMMAND = $(CHECK_TOOL) -exit -no_splash -threads $(CHECK_THREADS)
 
-.PHONY: check-clock check-decap check-spares check-supply check-ir check-density check-layout check-views
+.PHONY: check-clock check-decap check-spares check-supply check-ir check-density check-base-layers check-layout check-views
 
 check-clock:
 	@mkdir -p $(CHECK_DIR)
@@ -55,7 +55,7 @@ check-ir: $(CHECK_IR_ACTIVITY_STEP)
 	exit $$status
 
 # the kit's density deck on the filled GDS, with TopMetal2's rules shown as the chip's
-DENSITY_GDS ?= $(FLOW_RESULTS)/6_final.gds
+DENSITY_GDS ?= $(FINAL_RESULTS)/6_final.gds
 DENSITY_TOP ?= popa_rcr
 DENSITY_THREADS ?= 4
 DENSITY_TIMEOUT ?= 4500
@@ -64,10 +64,20 @@ check-density:
 	set -o pipefail; $(or $(PYTHON_EXE),python3) scripts/check_density.py --gds $(DENSITY_GDS) --top $(DENSITY_TOP) \
 	  --work $(CHECK_DIR)/density --threads $(DENSITY_THREADS) --timeout $(DENSITY_TIMEOUT) 2>&1 | tee $(CHECK_DIR)/check_density.log
 
+# every layer below Metal1 of the final GDS against the GDS that a metal-only change started from
+BASE_GDS ?= $(BASE_RESULTS)/6_final.gds
+FINAL_GDS ?= $(FINAL_RESULTS)/6_final.gds
+BASE_LAYERS_TOP ?= popa_rcr
+BASE_LAYERS_THREADS ?= 4
+check-base-layers:
+	@mkdir -p $(CHECK_DIR)
+	set -o pipefail; $(or $(PYTHON_EXE),python3) scripts/check_base_layers.py "$(BASE_GDS)" "$(FINAL_GDS)" $(BASE_LAYERS_TOP) \
+	  --threads $(BASE_LAYERS_THREADS) 2>&1 | tee $(CHECK_DIR)/check_base_layers.log
+
 # every check runs, and the target fails when any of them misses
 check-layout:
 	status=0; \
-	for check in clock decap spares supply ir density; do \
+	for check in clock decap spares supply ir density base-layers; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; \
 	done; \
 	exit $$status
