@@ -123,6 +123,31 @@ def main():
                                     f"Metal2 shape at {where(metal2, layout.dbu)} removed, {master} at "
                                     f"{where(instance.bbox(), layout.dbu)} now uses {instance.cell.name}")
 
+    # One label of the TEXT layer moved, and in another copy renamed, through a copy of the master of one
+    # antenna diode, the only standard cell that carries such labels.
+    for name, moved in (("text_moved.gds", True), ("text_renamed.gds", False)):
+        layout, top = load()
+        diodes = [instance for instance in top.each_inst() if instance.cell.name == "sg13g2_antennanp"]
+        if not diodes:
+            sys.exit(f"base_layer_faults: no sg13g2_antennanp in the top cell of {source}")
+        instance = nearest(diodes, top.bbox().center(), lambda instance: instance.bbox().center())
+        master = instance.cell
+        copy = master.dup()
+        labels = copy.shapes(layout.find_layer(63, 0))
+        label = min(labels.each(db.Shapes.STexts), key=lambda shape: shape.text_string)
+        text = label.text
+        before = f"'{text.string}' at {text.trans.disp.to_dtype(layout.dbu)} of the master"
+        if moved:
+            text.trans = db.Trans(text.trans.rot, text.trans.is_mirror(), text.trans.disp + db.DVector(STEP_UM, 0).to_itype(layout.dbu))
+            change = f"moved {STEP_UM * 1000:g} nm east"
+        else:
+            text.string += "_renamed"
+            change = f"renamed to '{text.string}'"
+        label.text = text
+        instance.cell_index = copy.cell_index()
+        write(layout, name, f"label {before} in {master.name} at {where(instance.bbox(), layout.dbu)} {change}, "
+                            f"through {copy.name}")
+
     # a file cut in half
     path = os.path.join(out, "truncated.gds")
     with open(source, "rb") as whole:
