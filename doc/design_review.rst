@@ -139,9 +139,12 @@ own checks.
        like a finished run.
      - minor
      - A run tag toggles when the request falls; done counts only for the
-       current tag (specification, Memory BIST).
+       current tag. From release 1.1 done also clears whenever the
+       synchronized request is low, and the request's synchronizer runs
+       while ``rst_n`` is low (specification, Memory BIST).
      - ``mbist`` run (request raised again, request toggled during
-       ``rst_n``)
+       ``rst_n``), ``mbist_tag`` run (request lowered and raised 1 to 4 times
+       during ``rst_n``)
    * - 14
      - ``trst_n`` through a reset synchronizer clears done asynchronously
        while the controller still sees the synchronized request, so it may

@@ -256,6 +256,14 @@ two-input multiplexer, a flop and a buffer, with their inputs tied) are placed
 on a grid so that every row site lies within 150 um of a whole group. They are
 outside the scan chains. The spare-cell map is a hand-off view.
 
+Release 1.1 is a metal-only revision of release 1.0's final database
+(``flow/metal_eco.tcl``). It moves pins from net to net, checks that each
+stood on its release 1.0 net, routes the nets that lose a pin anew and joins
+those that only gain pins, on Metal2 to Metal5, and refuses a result with a
+rerouted net on TopMetal1 or a changed cell count. The front-end fill is
+release 1.0's, and the metal fill is drawn again only within 10 um of metal
+that changed.
+
 Fill
 ----
 
