@@ -39,7 +39,7 @@ has placed release 1.0 takes release 1.1 without a change at its pins.
    * - GDS below Metal1
      - 
      - Identical to release 1.0's, front-end fill included
-       (``check-base-layers``, run revision-1)
+       (``check-base-layers``, run release-3)
    * - Netlist
      - 
      - The same cells in the same places, with 11 pins moved to other nets
@@ -116,9 +116,9 @@ Views
 ``make check-views`` holds the LEF to the database (size, and every pin in
 name, direction, layer and shape) and the Liberty views to the port budgets:
 with the mean arrivals above, every ingress, egress and TAP arc closes within
-the period at each corner (runs views-1 and release-2). The netlist simulations of the
-sign-off (scan shift, reset, parallel MBIST) run on ``popa_rcr.v`` as it is
-handed over.
+the period at each corner (runs views-1 and release-3). The netlist simulations of the
+sign-off (scan shift, reset, parallel MBIST and the run-tag cases) run on
+``popa_rcr.v`` as it is handed over.
 
 Outline and pins
 ----------------
@@ -187,12 +187,12 @@ up to the pins.
      - 26.1 mW
      - 0.48% worst rail (0.60% at 1.25 times)
      - 1.40%
-     - release-2
+     - release-3
    * - Parallel MBIST of all 13 macros (test only)
      - 163 mW
      - 1.48% / 1.52% (1.85% / 1.90% at 1.25 times)
      - 0.10% at 1.25 times, 0.48% at the run's own power
-     - release-2
+     - release-3
 
 The parallel MBIST run is a test mode with every macro active. Its own drop
 leaves the chip 0.48% of the 2% at the run's power, so the chip must hold the
@@ -212,8 +212,9 @@ Clocks
 asynchronous to ``clk``) on the south edge. The port budgets below count from
 the mean arrival of each clock at the block's port registers, so the chip's
 tree must clock the block's neighbours at that arrival. ``make views`` writes
-these figures beside the Liberty views (runs views-1 and release-2, which
-wrote the same figures from the same layout).
+these figures beside the Liberty views (runs views-1 and release-3; release
+1.1's arrival files equal release 1.0's, since the change leaves the clock
+trees as they were).
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +234,7 @@ wrote the same figures from the same layout).
 
 Over every flop and SRAM clock pin, the ``clk`` insertion at the slow corner
 is 2.37 to 2.82 ns (skew 0.45 ns) and ``tck``'s 0.49 to 0.53 ns
-(``check-clock``, release-2), within the 3.0 ns and 0.6 ns of the specification.
+(``check-clock``, release-3), within the 3.0 ns and 0.6 ns of the specification.
 
 Port timing
 -----------
@@ -362,10 +363,42 @@ Spare cells
 Spare cells stand in 103 groups of nine cells: a two-input NAND and NOR, two
 inverters, a two-input multiplexer, a flop with reset (``sg13g2_dfrbpq_1``), a
 buffer and the group's own tie-high and tie-low cells, which tie every input.
-No spare drives a load and none is on a scan chain. Every row site lies within
-140.8 um of a whole group (the limit is 150 um; sites sampled every 2 um,
-``check-spares``, release-2). ``popa_rcr_spares.txt`` maps every cell. A metal-only
-change connects them by rerouting.
+No spare drives a load and none is on a scan chain. Release 1.1 uses none of
+them: its change is made by moving pins of the logic's own cells and tie
+cells.
+
+102 groups are whole. Group 3 is split, so it never counts as whole: its
+NAND, NOR, inverters and tie cells stand at x 55.2 to 74.9 um, y 831.6 um,
+above the table SRAM, and its multiplexer, flop and buffer at x 369.1 to
+382.1 um, y 521.6 to 536.8 um, 314 um away. Every row site lies within
+140.8 um of a whole group (the limit is 150 um, sites sampled every 2 um,
+``check-spares``, release-3). Group 3 never served a site of that figure, so
+it is the same with or without it.
+
+A change that connects spares names them in ``SPARE_USED`` for
+``check-spares`` and ``make views``. A group that gives a cell is no longer
+whole, and the reach is then measured without it. Group 12, in the north-west
+corner, serves the farthest site with 9.2 um to spare: without it, 1,711 sites
+lie beyond 150 um (up to 234.8 um). Group 40 is one that can give a cell
+without a miss on reach.
+
+``popa_rcr_spares.txt`` gives one line for each spare: group, instance, cell,
+location (um), orientation and state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - ``whole``
+     - The cell's group is whole
+   * - ``used``
+     - The cell is named in ``SPARE_USED``, or the database shows it connected
+   * - ``split``
+     - The cell is unused, and its group is split
+   * - ``partial``
+     - The cell is unused, and its group holds a used cell or lacks a kind of
+       cell
 
 Decap
 -----
@@ -373,4 +406,4 @@ Decap
 Decap cells (``sg13g2_decap_4``, 30,171 cells, 13.3% of the free row area)
 fill the rows before detailed routing. The lowest of the 14,548 windows of
 100 x 100 um (at 10 um steps) that hold logic has 4.50% of its row area in
-decap, against at least 4% (``check-decap``, release-2).
+decap, against at least 4% (``check-decap``, release-3).

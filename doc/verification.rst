@@ -248,7 +248,7 @@ connects added as unused ports. Each check fails on its bad inputs
        stuck macro's
      - the request tied high, the tag stuck at 0, and the release 1.0
        netlist (``tag_2`` to ``tag_4`` fail, ``done reads 1 in scan 4 with
-       rst_n low, register 0002``)
+       rst_n low, register 0002``, run tag-netsim-1)
 
 Layout checks
 -------------
@@ -286,6 +286,10 @@ and each was seen to fail on a damaged copy made by a generator in
      - Every density rule of the kit's deck on Activ, GatPoly, Metal1 to
        Metal5 and TopMetal1 run and passed on the filled GDS; TM2.c and
        TM2.d printed as the chip's
+   * - ``check-base-layers``
+     - Every GDS layer below Metal1 of the handed-over GDS equal, after
+       flattening, to that of release 1.0's GDS, from which the metal-only
+       change started
    * - ``layout-check``
      - The committed outline, placeable utilization 52%, halos, pin sides,
        macro orientation, chain count and length, routing layers (on the
@@ -307,9 +311,31 @@ site, so the figure is 140.8 um with or without it, but release 1.0's count
 of 103 whole groups was wrong by one. The check was seen to fail on an untied
 spare, an unnamed spare with a loaded output, a spare tied by another group's
 tie cell, a named spare that is not used, a name that is no spare, and a
-group's buffer moved by 300 um (1,711 sites then beyond 150 um). Not tried: a
+group's buffer moved by 300 um (1,711 sites then beyond 150 um, run
+spares-bad-1). Not tried: a
 group without one of its cells, an unplaced spare, and a spare that drives a
 scan pin or a port.
+
+``check-base-layers`` sees what sign-off's database comparison cannot, because
+the front-end fill is drawn into the GDS alone. It compares every layer and
+datatype with shapes under the top cell of either file, except the metal
+stack (Metal1 to TopMetal2 and their vias, with every datatype), whose layer
+numbers it reads from the kit's layer properties and prints. Both top cells
+are flattened and the merged shapes of each layer are XORed in tiles of
+200 um, so a change of hierarchy alone does not count. A label counts as a
+box of 2 dbu at its origin, and the labels of a layer must carry the same
+strings. The check passes only when every XOR is empty and both files hold
+the same top cell and the same layers below Metal1. On release 1.1 it
+compared 11 layers (Activ, the Activ fill, GatPoly, Cont, pSD, DigiBnd, SRAM,
+NWell, the text labels, Recog.diode and prBoundary), 50.3 million Activ and
+62.4 million Cont shapes among them, and found them equal (run release-3).
+It was seen to fail on an Activ fill shape moved by 10 nm, an added GatPoly
+fill shape (release 1.0 has no GatPoly fill to move), an inverter moved by
+one site, one lone contact removed, a label moved by 10 nm, a label renamed,
+a truncated or missing file and a wrong top cell, and to pass on a copy
+changed only on metal and on one with a doubled contact removed (run
+base-layers-bad-1). Not compared: a label's orientation, size and properties, shape properties, and
+cells outside the top cell.
 
 ``check-density`` was seen to fail on the GDS without its front-end fill
 (AFil.g at 31.92%, run density-bad-1), and ``layout-check`` on the old

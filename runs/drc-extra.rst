@@ -10,6 +10,10 @@ the same files and macros with ``extra_rules = true``::
     signoff run signoff/popa_rcr.extra_rules.toml --only drc --out build/signoff/drc-extra
 
 The GDS was ``6_final.gds`` with sha256 ``4b5bd304000d1ca759b411ce685c9c153d54949e3de268bd8e30aebb6083e8d6``.
+Release-3's GDS, built later from a new clone, has the same size and the
+same GDS records but for the time stamps of the library and of its 281 cells
+(a record-by-record comparison), and its DEF is identical, so this run stands
+for release-3's layout.
 The run took 35 minutes, most of it on one core::
 
     PASS  drc          3 of 3 items passed, 2104 s

@@ -129,3 +129,54 @@ The views of the revision (``make views``) hold the same pins as release
 
 Not run in revision-1: drc, lvs and the rest of sign-off, which run in the
 whole sign-off of release 1.1.
+
+Checks of release 1.1 on bad inputs
+-----------------------------------
+
+base-layers-bad-1 ran ``check-base-layers`` (4 threads, about 10 minutes a
+file) on release 1.0's GDS against copies made by
+``tests/cases/base_layer_faults.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+   * - The same GDS
+     - PASS, 11 of 11 layers
+   * - An Activ fill shape moved by 10 nm
+     - MISS, Activ.filler 1/22 (2 polygons, 0.1 um2)
+   * - A GatPoly fill shape added (release 1.0 has none to move)
+     - MISS, GatPoly.filler 5/22 in the final file only
+   * - An ``sg13g2_inv_1`` moved by one site (0.48 um)
+     - MISS, Activ, GatPoly, Cont and pSD
+   * - One lone contact removed
+     - MISS, Cont.drawing 6/0 (1 polygon, 0.0256 um2)
+   * - A text label moved by 10 nm, or renamed
+     - MISS, TEXT.drawing 63/0
+   * - A truncated file, a missing file, a wrong top cell
+     - MISS
+   * - One of a doubled contact removed (the mask is unchanged)
+     - PASS
+   * - A Metal1 fill shape moved, a Metal2 shape removed (through ``make``)
+     - PASS
+
+The first contact copy removed a contact that has an exact twin in its cell,
+so the mask was unchanged and the check passed, rightly; the generator now
+removes a contact that no other touches.
+
+spares-bad-1 ran ``check-spares`` on release 1.0's database and on DEF copies
+made by ``tests/cases/untie_spare.py`` and ``move_cells.py``. It failed on an
+untied spare, an unnamed spare with a loaded output, a design pin moved onto a
+group's tie net, a spare tied by another group's tie cell, a name in
+``SPARE_USED`` that is tied off or is no spare, and a group's buffer moved by
+300 um (group 12 split, 1,711 sites beyond 150 um, up to 234.8 um) or by
+20 um (2 sites beyond 150 um). Naming a used cell of group 40 in
+``SPARE_USED`` passed, with group 40 reported as used.
+
+tag-netsim-1 ran ``sim-mbist-tag`` on release 1.0's handed-over netlist:
+``tag_1`` passed, and ``tag_2`` to ``tag_4`` failed with ``MBIST FAIL: done
+reads 1 in scan 4 with rst_n low, register 0002 (the earlier result)``. The
+two new bad inputs of ``make sim-cases`` (the request tied high, the tag
+stuck at 0) failed only in the run-tag mode, and the whole target ended in
+CASES PASS on the 1.1 netlist.
