@@ -31,11 +31,11 @@ has placed release 1.0 takes release 1.1 without a change at its pins.
      - Always starts a new run
    * - LEF
      - 
-     - Identical to release 1.0's, byte for byte (run revision-1)
+     - Identical to release 1.0's, byte for byte (runs revision-1 and release-3)
    * - Liberty views
      - 
      - The same arcs and pins, with values within 0.61 ps of release 1.0's
-       (run revision-1)
+       (runs revision-1 and release-3)
    * - GDS below Metal1
      - 
      - Identical to release 1.0's, front-end fill included
@@ -49,7 +49,8 @@ has placed release 1.0 takes release 1.1 without a change at its pins.
      - None
 
 The change moves these pins. No cell was added, moved, resized or removed, and
-the nets were routed again on Metal2 to Metal5.
+the nets were routed again on Metal2 to Metal5. It moves the reset pins of two
+synchronizers and no synchronizer's data input, and it uses no spare cell.
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +351,14 @@ first two flops (``tdo`` and ``tdo_en``) take the falling edge. The tester
 holds ``scan_mode`` high for the whole test, which disables every memory and
 passes both resets straight from their pins. ``rst_n`` and ``trst_n`` are held
 high while the chains shift. Both clocks run at 20 MHz.
+
+Release 1.1 adds no flop and leaves the 17 chains, their order and their
+lengths as they were. Two of its changes reach the test program: the four
+flops of the request and tag synchronizers no longer reset from ``rst_n``
+(their reset pins are tied high), and IDCODE bits 28 and 29 capture 0 and 1.
+Patterns made for release 1.0 that pulse ``rst_n`` or capture the IDCODE
+register must therefore be generated again from the 1.1 netlist. No pattern
+set is delivered with the block, and none was generated here.
 
 ``scan_en`` high shifts and low captures. It may change up to 25 ns after a
 ``clk`` edge (half the period), and sign-off times shift, capture and the

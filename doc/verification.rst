@@ -207,6 +207,21 @@ test:
 One earlier survivor (the ``scan_mode`` term of a bank's BIST enable) was
 answered by the ``scan_mode`` case of ``mbist_fault``.
 
+Equivalence and the RTL comparison
+----------------------------------
+
+Sign-off compares the final netlist with its references register by
+register (run signoff-4 of release-3). ``equiv`` proved all 5,524 registers,
+47 outputs and 3,742 macro inputs of the final netlist equal to the
+synthesized 1.1 RTL (``files.synth``), which the layout is not rebuilt from.
+``rtl`` compares the final netlist with the RTL itself. It passed, but it is
+not a full proof: as its own note gives, 488 of its 20,335 compare points (the
+lanes' ``stage1_i`` registers) rest on 64 random runs of 20,000 cycles rather
+than a proof (490 in release 1.0). Both compare with ``scan_en`` at 0 and
+leave the scan outputs out, so scan is covered by ``sim-scan`` alone.
+``frozen`` held the final layout to release 1.0's: the same cells in the same
+places, pins, pin order, outline, ports and TopMetal1.
+
 Netlist simulations
 -------------------
 
