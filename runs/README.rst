@@ -290,6 +290,33 @@ something follows the table.
      - 0
      - 934,792
      - `release-2 <release-2.rst>`_
+   * - base-1
+     - release 1.0 rebuilt from commit 7422af2 (``make base-1.0``)
+     - +0.076
+     - 0
+     - +0.056
+     - none
+     - 0
+     - 934,792
+     - `base-1 and revision-1 <revision.rst>`_
+   * - revision-1
+     - metal-only change of base-1 (11 pins moved, 11 nets rerouted)
+     - sign-off +0.264
+     -
+     - sign-off +0.042
+     - none
+     - 0
+     - 934,792
+     - `base-1 and revision-1 <revision.rst>`_
+   * - release-3
+     - make signoff of release 1.1, new clone (layout identical to revision-1)
+     - sign-off +0.264
+     -
+     - sign-off +0.042
+     - none
+     - 0
+     - 934,792
+     - `release-3 <release-3.rst>`_
 
 Sign-off runs (whole runs of the sign-off command on a layout's final DEF and
 GDS, unless the layout column names ``--only``):
@@ -321,6 +348,30 @@ GDS, unless the layout column names ``--only``):
      - release-2
      - PASS: 30 passed, nothing open (release 1.0)
      - `release-2 <release-2.rst>`_
+   * - base-slack
+     - base-1 (``--only slack,record``)
+     - PASS: slack and record against release-2's figures
+     - `base-1 and revision-1 <revision.rst>`_
+   * - eco-1
+     - revision-1 (``--only frozen,equiv,rtl,routing,antenna,structure,crossings``)
+     - PASS: 7 passed
+     - `base-1 and revision-1 <revision.rst>`_
+   * - tag-1
+     - release 1.1 RTL (``--only bench,coverage,mutants``)
+     - PASS: coverage 99.1%, 96.5%; mutants 100%, 90%
+     - `tag-1 <mbist-tag.rst>`_
+   * - drc-extra-1
+     - revision-1, the kit's extra rules (``--only drc``)
+     - PASS: 862 rules, no marker
+     - `drc-extra-1 <drc-extra.rst>`_
+   * - signoff-4
+     - release-3
+     - PASS: 30 passed, none open
+     - `release-3 <release-3.rst>`_
+   * - release-3 ``--release``
+     - release-3
+     - PASS: 31 passed, nothing open (release 1.1)
+     - `release-3 <release-3.rst>`_
    * - capture-1
      - clean-3, shift mode with ``scan_en`` free (``--only timing,goals``)
      - FAIL: slack (``scan_en`` into the falling-edge ``tdo`` and ``tdo_en``)
@@ -357,3 +408,17 @@ Own-check runs on the final layout, outside the sign-off command:
      - the same GDS without the front-end fill
      - ``check-density`` failed on AFil.g (31.92%)
      - `density-1 and density-bad-1 <density.rst>`_
+   * - tck-1
+     - base-1's views
+     - the ``tck`` mean arrival carries the constraints' driving cell, which
+       the tree arcs leave out
+     - `tck-1 <tck.rst>`_
+   * - release-3 checks
+     - release-3
+     - every own check, ``check-views`` and 20 netlist simulations passed
+       (base layers equal to release 1.0's)
+     - `release-3 <release-3.rst>`_
+   * - base-layers-bad-1, spares-bad-1, tag-netsim-1
+     - copies of base-1's GDS and database, and base-1's netlist
+     - each check failed on its bad inputs and passed on the good ones
+     - `base-1 and revision-1 <revision.rst>`_
