@@ -24,7 +24,7 @@ Each version ran every run of the bench in the simulator, as the make
 include's ``SIM_BENCH`` builds one run, with the RTL sources of design.json
 taken from ``build/base-1.0/rtl`` (1.0) or ``rtl`` (1.1)::
 
-    $(SIM) --cache build/h1/cache --top popa_rcr_tb $(SIM_CELLS) $(BENCH_PACKAGES) tb/models/*.sv \
+    $(SIM) --cache <cache folder> --top popa_rcr_tb $(SIM_CELLS) $(BENCH_PACKAGES) tb/models/*.sv \
       <RTL sources> tb/popa_rcr_tb.sv +test=mbist_tag +period_ns=11.764
 
 The same twelve runs were repeated in Verilator (``--binary --timing``, with a
@@ -140,8 +140,8 @@ mode. The two survivors are ``~write_q`` stuck at 1 in a bank's
 Checks seen to fail
 -------------------
 
-Each new check was run on a copy of the 1.1 RTL with one change, made under
-``build/h1/mutants``, in the simulator:
+Each new check was run on a copy of the 1.1 RTL with one change, made in a scratch
+folder under ``build/``, in the simulator:
 
 .. list-table::
    :header-rows: 1
