@@ -99,3 +99,20 @@ max = 16
 figure = "die_area_um2"
 min = 8364000
 max = 8366000
+
+# full-load workload power: the bench's workload run (640 carriers at four repeats, four frames
+# of 85,000 cycles), judged in func at the typical corner as in every release
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "+test=workload"
+
+# the power window holds all four frames of the workload
+[[goal]]
+figure = "workload_ns"
+min = 4000000
+
+# release 2.0 recovers power: about 15% under release 1.1's 26.075 mW
+[[goal]]
+figure = "power_mw"
+max = 22.0

@@ -3,7 +3,7 @@ package popa_rcr_tb_pkg;
   import stimulus_pkg::*;
 
   // tap registers
-  localparam logic [31:0] IDCODE_VALUE = 32'h2064_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h3064_0001;
   localparam logic [3:0]  IR_CAPTURE   = 4'b0001;
   localparam logic [3:0]  IR_IDCODE    = 4'b0001;
   localparam logic [3:0]  IR_MBIST     = 4'b1000;
