@@ -289,3 +289,101 @@ the chip's. Its global minimum of 25% (TM2.c) cannot be met by a block that
 draws no TopMetal2, so the check prints TM2.c and TM2.d without judging them.
 On the layout of run clean-3 every judged rule passes, with Metal2 the closest
 at 35.61% against 35% (run density-1).
+
+Power
+-----
+
+Release 1.1 draws 26.075 mW on the full-load workload in func mode at the
+typical corner (run power-1, sign-off's power check on the 1.1 layout). Its
+per-instance figures, grouped by ``scripts/power_breakdown.py``, put 11.64 mW
+in flops, 7.67 mW in the clock tree (buffers and balancing pads), 3.74 mW in
+synthesized logic, 1.51 mW in repair buffers and 1.03 mW in the SRAMs.
+Release 2.0 must draw at most 22.0 mW with the same ports, cycles and
+function. Most of 1.1's flop power is clock-pin power of registers that are
+clocked in every cycle but load new data in few of them. The plan gates
+those registers, largest first. Savings are estimated from run power-1 as
+the flops' power plus one ``sg13g2_buf_4`` leaf (3.7 uW) for every eight
+flops taken off the free-running tree, less the fraction of cycles in which
+the new gate is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 12 12 42
+
+   * - #
+     - Lever
+     - 1.1 power
+     - Saving
+     - Cost and margin
+   * - P1
+     - Read-data capture registers of the 12 bank interfaces and the table
+       interface (832 flops) clocked through a gate that opens when
+       ``read_issued`` is set. The capture already loads only then, so the
+       registers hold exactly what they held before.
+     - 2.44 mW
+     - about 2.5 mW
+     - 13 clock gates beside their registers. Timing: the enable comes from a
+       flop. The gate adds one stage to these registers' clock, which the
+       tree builder balances.
+   * - P2
+     - Accumulator read pipeline (``stage_data``, ``stage_number``, 350
+       flops): each stage clocked only when the word ahead of it is valid.
+       A stage then holds its last valid word instead of an invalid one. The
+       write-back, the bank request and the egress FIFO use a stage's word
+       only when its valid bit is set, which an assertion holds.
+     - 1.41 mW
+     - about 1.1 mW
+     - 5 clock gates. A write-back and the FIFO are unchanged, and
+       ``access_data`` and the bank address differ only in cycles in which no
+       bank or FIFO takes them.
+   * - P3
+     - MBIST collar registers of the 13 memory interfaces (``active_q``,
+       ``write_q``, ``address_q``, ``data_q``, ``compare_q``, ``expect_q``,
+       208 flops) clocked only while ``bist_select`` or its three delayed
+       copies are set, the window in which the macro clock already runs for
+       MBIST. ``bist_active`` is low in the window's last four cycles and
+       ``bist_compare`` in its last two, so ``active_q`` and ``compare_q`` hold 0 while
+       the gate is closed, and the held address and data reach neither the
+       macro (``A_BIST_EN`` low) nor the fail flag. Assertions hold both.
+     - 0.77 mW
+     - about 0.85 mW
+     - 13 clock gates. The select, clear and fail registers stay on the free
+       clock, so the fail flags still clear whenever the request is low.
+   * - P4
+     - Read-data return registers of the two bank channels (128 flops)
+       clocked in the cycle of a capture and the one after it, with one new
+       flop a channel. The register loads zero in that second cycle, as it
+       did before, and holds zero until the next capture, so it holds
+       exactly what it held before.
+     - 0.54 mW
+     - about 0.4 mW
+     - 2 clock gates and 2 flops.
+   * - P5
+     - Parser registers that load rarely: the held beat of a cut packet (60
+       flops, loaded on a cut) and the carrier (10 flops, loaded at a new
+       packet), each behind a gate on its existing load condition.
+     - 0.27 mW
+     - about 0.25 mW
+     - 2 clock gates. The registers hold exactly what they held before.
+   * - P6
+     - Clock tree. Fewer free-running sinks need fewer leaf buffers, and the
+       tree's balancing pads (448 ``sg13g2_buf_8``, 0.69 mW in 1.1) are
+       placed only where a branch is early. The new floorplan puts the
+       ingress in the west, the egress in the east and the TAP and scan pins
+       in the south, so the gated branches stay short.
+     - 7.67 mW
+     - counted under P1 to P5, the rest judged at placement
+     - Skew and insertion limits hold as in 1.1 (0.6 and 3.0 ns).
+   * - P7
+     - Repair buffers (8,316 ``rebuffer`` cells). The new placement is judged
+       by their count and power at global route.
+     - 1.51 mW
+     - judged at placement
+     - none planned
+   * - P8
+     - The last repeat's write-back into the bank, which no later read takes
+       (the next tile's first repeat reads nothing), left out. Held back:
+       its saving is small and it changes what the banks hold.
+     - part of 1.03 mW (SRAMs) and of the channels
+     - about 0.15 mW
+     - a specification change, only if P1 to P7 fall short
