@@ -8,6 +8,13 @@ specification now carries (or the reason for none) and the test or run that
 covers it. Test names are the testbench runs (``+test=NAME``) and the project's
 own checks.
 
+Release 2.0's power plan (implementation notes, Power) changes the clocking,
+so it was reviewed the same way before its RTL, from the requirements, the
+specification, the plan and the RTL that it touches, with a side-by-side
+simulation of the old and new bank and table interfaces under MBIST runs,
+aborts and core resets. That review found no serious case. Its minor cases
+are 15 to 22.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -154,3 +161,61 @@ own checks.
        fail are cleared synchronously once the synchronized request is low.
      - ``resets`` run (``trst_n`` at its minimum length against a finished
        run); crossing check
+   * - 15
+     - Lever P2 claimed that ``access_data`` differs only where no bank
+       takes it. A read that follows an even cycle without a write-back
+       loads the channel's ``bank_data`` from an ``access_data`` formed from
+       the held stage word, and that value reaches the macro's ``A_DIN`` on
+       a read, which ignores it.
+     - minor
+     - The plan's claim is limited to bank and FIFO writes, and an
+       assertion holds that each takes a valid word.
+     - ``write_takes_valid_word`` in ``accumulator``; every bench run
+   * - 16
+     - Lever P3's claim of four idle cycles at the end of the collar's
+       window fails when ``rst_n`` falls while ``bist_active`` is high: the
+       window then closes three cycles after the reset.
+     - minor
+     - The plan names the case. The collar registers are reset to 0 by
+       ``rst_n`` itself, and the assertion is disabled only while ``rst_n``
+       is low.
+     - ``collar_idle_while_stopped`` in both memory interfaces; ``resets``
+       and ``mbist`` runs
+   * - 17
+     - Lever P3 counted 208 collar flops, and the table interface's address
+       has 10 bits, so there are 207.
+     - minor
+     - Count corrected.
+     - run power-1
+   * - 18
+     - Lever P5 quoted 0.27 mW for the parser's held beat and carrier, and
+       run power-1 gives 0.258 mW.
+     - minor
+     - Figure corrected.
+     - run power-1
+   * - 19
+     - Levers P2 and P5 have enables that are combinational from the lanes
+       and from the ingress ports, while a gate's clock pin leads its
+       registers, so these enables have less time than the loads they
+       replace. P5 also adds a ``scan_en`` input to the parser.
+     - minor
+     - Both costs are stated, and the enables' setup is read at the first
+       placement.
+     - run place-3 (worst setup of the gate enables at the slow corner)
+   * - 20
+     - Lever P6 called the floorplan new, while release 2.0 keeps release
+       1.1's outline, pins and pin order.
+     - minor
+     - The plan says that only the placement and the tree are made anew.
+     - sign-off's frozen check against release 1.1's final DEF
+   * - 21
+     - Lever P8 changes what the banks hold, which release 2.0's
+       same-function rule excludes.
+     - minor
+     - P8 is not taken.
+     - none needed
+   * - 22
+     - The plan's figures rest on run power-1, which had no record.
+     - minor
+     - Record added with the grouped breakdown.
+     - run power-1 and its record

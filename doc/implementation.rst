@@ -328,23 +328,29 @@ the new gate is open.
    * - P2
      - Accumulator read pipeline (``stage_data``, ``stage_number``, 350
        flops): each stage clocked only when the word ahead of it is valid.
-       A stage then holds its last valid word instead of an invalid one. The
-       write-back, the bank request and the egress FIFO use a stage's word
-       only when its valid bit is set, which an assertion holds.
+       A stage then holds its last valid word instead of an invalid one. A
+       bank write and a FIFO write take a stage's word only when its valid
+       bit is set, which an assertion holds.
      - 1.41 mW
      - about 1.1 mW
-     - 5 clock gates. A write-back and the FIFO are unchanged, and
-       ``access_data`` and the bank address differ only in cycles in which no
-       bank or FIFO takes them.
+     - 5 clock gates. Bank writes and the FIFO are unchanged. ``access_data``
+       still differs from 1.1 in cycles without a write, and a channel
+       passes it to the macro's data input on a read, which the macro
+       ignores. The first stage's enable is combinational from the lanes'
+       ``result_valid``.
    * - P3
      - MBIST collar registers of the 13 memory interfaces (``active_q``,
        ``write_q``, ``address_q``, ``data_q``, ``compare_q``, ``expect_q``,
-       208 flops) clocked only while ``bist_select`` or its three delayed
-       copies are set, the window in which the macro clock already runs for
-       MBIST. ``bist_active`` is low in the window's last four cycles and
-       ``bist_compare`` in its last two, so ``active_q`` and ``compare_q`` hold 0 while
-       the gate is closed, and the held address and data reach neither the
-       macro (``A_BIST_EN`` low) nor the fail flag. Assertions hold both.
+       207 flops, 16 in each bank interface and 15 in the table interface)
+       clocked only while ``bist_select`` or its three delayed copies are
+       set, the window in which the macro clock already runs for MBIST.
+       ``bist_active`` is low in the window's last four cycles and
+       ``bist_compare`` in its last two, so ``active_q`` and ``compare_q``
+       hold 0 while the gate is closed, and the held address and data reach
+       neither the macro (``A_BIST_EN`` low) nor the fail flag. A core reset
+       in the window shortens it to three cycles after the reset, and the
+       reset itself then holds the collar registers at 0. An assertion holds
+       the idle bus and registers while the gate is closed.
      - 0.77 mW
      - about 0.85 mW
      - 13 clock gates. The select, clear and fail registers stay on the free
@@ -362,15 +368,20 @@ the new gate is open.
      - Parser registers that load rarely: the held beat of a cut packet (60
        flops, loaded on a cut) and the carrier (10 flops, loaded at a new
        packet), each behind a gate on its existing load condition.
-     - 0.27 mW
+     - 0.258 mW
      - about 0.25 mW
-     - 2 clock gates. The registers hold exactly what they held before.
+     - 2 clock gates and a ``scan_en`` input on the parser. Both enables are
+       combinational from the ingress ports (``in_valid``, ``in_start``), so
+       their setup is judged at the first placement. The registers hold
+       exactly what they held before.
    * - P6
      - Clock tree. Fewer free-running sinks need fewer leaf buffers, and the
        tree's balancing pads (448 ``sg13g2_buf_8``, 0.69 mW in 1.1) are
-       placed only where a branch is early. The new floorplan puts the
-       ingress in the west, the egress in the east and the TAP and scan pins
-       in the south, so the gated branches stay short.
+       placed only where a branch is early. The floorplan, with the ingress
+       in the west, the egress in the east and the TAP and scan pins in the
+       south, is 1.1's, and only the placement and the tree are made anew.
+       If the gated branches become the latest, the free-running ones get
+       more pads, which the estimate leaves out.
      - 7.67 mW
      - counted under P1 to P5, the rest judged at placement
      - Skew and insertion limits hold as in 1.1 (0.6 and 3.0 ns).
@@ -382,8 +393,9 @@ the new gate is open.
      - none planned
    * - P8
      - The last repeat's write-back into the bank, which no later read takes
-       (the next tile's first repeat reads nothing), left out. Held back:
-       its saving is small and it changes what the banks hold.
+       (the next tile's first repeat reads nothing), left out.
      - part of 1.03 mW (SRAMs) and of the channels
      - about 0.15 mW
-     - a specification change, only if P1 to P7 fall short
+     - Not taken. It changes what the banks hold, which release 2.0's
+       same-function rule excludes, and P1 to P5 are estimated at 5.1 to
+       5.5 mW against the 4.1 mW needed.
