@@ -139,8 +139,9 @@ selects IDCODE.
      - BYPASS (captures 0)
      - 1
 
-IDCODE reads ``0x20640001`` in release 1.1 (version 2, part number 0x0640,
-manufacturer field 0) and ``0x10640001`` in release 1.0 (version 1). The value
+IDCODE reads ``0x30640001`` in release 2.0 (version 3, part number 0x0640,
+manufacturer field 0), ``0x20640001`` in release 1.1 (version 2) and
+``0x10640001`` in release 1.0 (version 1). The value
 is fixed in the delivered layout. The chip identifies itself with its own TAP
 and reaches this one behind it.
 

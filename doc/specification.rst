@@ -59,7 +59,8 @@ Units
      - March C- on all 13 macros in parallel
    * - TAP
      - ``tap_controller``
-     - IEEE 1149.1 state machine, IR, BYPASS, IDCODE, MBIST and STATUS
+     - IEEE 1149.1 state machine, IR, BYPASS, IDCODE (``0x30640001``), MBIST
+       and STATUS
    * - Wrappers
      - ``clock_gate``, ``reset_sync``, ``sync_2ff``, ``sram_bank``,
        ``sram_table``

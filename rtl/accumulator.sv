@@ -214,27 +214,56 @@ module accumulator (
   // five stages from the issue to the return of the channel read data, which
   // puts the write-back five cycles after the read, in an odd slot
   logic [READ_STAGES-1:0]       stage_valid;
-  logic [READ_STAGES-1:0][63:0] stage_data;
-  logic [READ_STAGES-1:0][5:0]  stage_number;
+  logic [READ_STAGES-1:0]       stage_load;
+  wire  [READ_STAGES:0][63:0]   stage_data;
+  wire  [READ_STAGES:0][5:0]    stage_number;
   logic                         write_due;
   logic [63:0]                  write_new;
   logic [5:0]                   write_number;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid  <= '0;
-      stage_data   <= '0;
-      stage_number <= '0;
+      stage_valid <= '0;
     end else begin
-      stage_valid  <= {stage_valid[READ_STAGES-2:0], issue};
-      stage_data   <= {stage_data[READ_STAGES-2:0], issue_data};
-      stage_number <= {stage_number[READ_STAGES-2:0], issue_number};
+      stage_valid <= stage_load;
     end
   end
 
+  // a stage is clocked only when a valid word enters it, so an invalid
+  // stage holds its last word, which nothing reads
+  assign stage_load      = {stage_valid[READ_STAGES-2:0], issue};
+  assign stage_data[0]   = issue_data;
+  assign stage_number[0] = issue_number;
+
+  for (genvar stage = 0; stage < READ_STAGES; stage++) begin : gen_stage
+    logic        stage_clk;
+    logic [63:0] data;
+    logic [5:0]  number;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data   <= '0;
+        number <= '0;
+      end else begin
+        data   <= stage_data[stage];
+        number <= stage_number[stage];
+      end
+    end
+
+    assign stage_data[stage + 1]   = data;
+    assign stage_number[stage + 1] = number;
+  end
+
   assign write_due    = stage_valid[READ_STAGES-1];
-  assign write_new    = stage_data[READ_STAGES-1];
-  assign write_number = stage_number[READ_STAGES-1];
+  assign write_new    = stage_data[READ_STAGES];
+  assign write_number = stage_number[READ_STAGES];
 
   // saturating sum
   logic [63:0] old_data;
@@ -380,9 +409,14 @@ module accumulator (
     @(posedge clk) disable iff (!rst_n) !(counted_beat && available == 5'd0) && (available <= FIFO_WORDS);
   endproperty
 
+  property write_takes_valid_word;
+    @(posedge clk) disable iff (!rst_n) ((access_valid && access_write) || write_fifo) |-> $past(write_due);
+  endproperty
+
   assert property (issue_in_read_slot);
   assert property (write_in_write_slot);
   assert property (wait_alone);
   assert property (credit_kept);
+  assert property (write_takes_valid_word);
 
 endmodule

@@ -72,6 +72,9 @@ module bank_channel #(
   logic [BANKS-1:0] read_select;
   logic [BANKS-1:0] capture_select;
   logic [63:0]      read_merge;
+  logic             capture_any;
+  logic             capture_last;
+  logic             return_clk;
 
   always_comb begin
     read_merge = '0;
@@ -84,12 +87,37 @@ module bank_channel #(
     if (!rst_n) begin
       read_select    <= '0;
       capture_select <= '0;
-      read_data      <= '0;
+      capture_last   <= 1'b0;
     end else begin
       read_select    <= bank_write ? '0 : bank_valid;
       capture_select <= read_select;
-      read_data      <= read_merge;
+      capture_last   <= capture_any;
     end
   end
+
+  // the return register is clocked at a capture and in the cycle after it,
+  // which loads the zero that it then holds
+  assign capture_any = |capture_select;
+
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (capture_any | capture_last),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= read_merge;
+    end
+  end
+
+  property return_zero_while_stopped;
+    @(posedge clk) disable iff (!rst_n) !(capture_any || capture_last) |-> (read_data == '0);
+  endproperty
+
+  assert property (return_zero_while_stopped);
 
 endmodule

@@ -3,6 +3,7 @@ module ingress_parser #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -219,12 +220,21 @@ module ingress_parser #(
   assign bus_take  = start_tile || tile_beat || zero_beat;
 
   // cutting beat
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (cut),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_type    <= '0;
       held_carrier <= '0;
       held_data    <= '0;
-    end else if (cut) begin
+    end else begin
       held_type    <= in_type;
       held_carrier <= in_carrier;
       held_data    <= in_data;
@@ -248,7 +258,6 @@ module ingress_parser #(
       beat_valid   <= 1'b0;
       beat_index   <= '0;
       config_valid <= 1'b0;
-      carrier      <= '0;
       data         <= '0;
     end else begin
       beat_valid   <= bus_take;
@@ -256,12 +265,26 @@ module ingress_parser #(
       if (bus_take) begin
         beat_index <= start_tile ? 7'd0 : index;
       end
-      if (new_packet) begin
-        carrier <= source_carrier;
-      end
       if (port_take || held_take || fill_take) begin
         data <= zero_beat ? '0 : source_data;
       end
+    end
+  end
+
+  logic carrier_clk;
+
+  clock_gate u_carrier_gate (
+    .clk         (clk),
+    .enable      (new_packet),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier <= '0;
+    end else begin
+      carrier <= source_carrier;
     end
   end
 

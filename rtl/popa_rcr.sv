@@ -71,6 +71,7 @@ module popa_rcr #(
   ) u_parser (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_start       (in_start),

@@ -38,6 +38,9 @@ module table_interface (
   logic        memory_write;
   logic        clock_enable;
   logic        gated_clk;
+  logic        collar_enable;
+  logic        collar_clk;
+  logic        capture_clk;
   logic [63:0] macro_data;
   logic        read_issued;
   logic        mismatch;
@@ -54,7 +57,18 @@ module table_interface (
   end
 
   // the table takes part in the lower half of the march only
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the collar registers are clocked only in the window around a bist
+  // select, whose last cycles load an idle bus
+  assign collar_enable = bist_select | select_q | select_last | select_before;
+
+  clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (collar_enable),
+    .test_enable (scan_en),
+    .gated_clk   (collar_clk)
+  );
+
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_q  <= 1'b0;
       write_q   <= 1'b0;
@@ -115,10 +129,17 @@ module table_interface (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (read_issued) begin
+    end else begin
       read_data <= macro_data;
     end
   end
@@ -133,5 +154,14 @@ module table_interface (
       bist_fail <= 1'b1;
     end
   end
+
+  // a stopped collar holds an idle bus, so its held address and data reach
+  // neither the macro nor the fail flag
+  property collar_idle_while_stopped;
+    @(posedge clk) disable iff (!rst_n || scan_mode)
+      !collar_enable |-> (!bist_active && !bist_compare && !active_q && !compare_q);
+  endproperty
+
+  assert property (collar_idle_while_stopped);
 
 endmodule

@@ -1,5 +1,5 @@
 module tap_controller #(
-  parameter logic [31:0] IDCODE = 32'h20640001
+  parameter logic [31:0] IDCODE = 32'h30640001
 ) (
   input  logic        tck,
   input  logic        trst_n,

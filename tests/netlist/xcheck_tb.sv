@@ -3,7 +3,7 @@
 module xcheck_tb;
 
   localparam logic [3:0]  IDCODE_INSTRUCTION = 4'b0001;
-  localparam logic [31:0] IDCODE = 32'h2064_0001;
+  localparam logic [31:0] IDCODE = 32'h3064_0001;
   localparam int          RUN_CYCLES = 1200;
 
   localparam realtime CLK_HALF_PERIOD = 5.882ns;
