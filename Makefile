@@ -24,7 +24,7 @@ help:
 	@echo "make early               early sign-off on the placed design"
 	@echo "make layout-eco          routed, repaired and filled GDS of the RTL as it stands"
 	@echo "make base-1.0            release 1.0's final layout and views, rebuilt from its commit"
-	@echo "make layout-revision     release 1.1: the metal-only change of release 1.0's layout"
+	@echo "make base-1.1            release 1.1's final layout, rebuilt from its commit"
 	@echo "make views               hand-off views in build/views"
 	@echo "make check-layout        own layout checks on the final database"
 	@echo "make check-views         hand-off views against the final database and the port budgets"
@@ -69,11 +69,11 @@ early: layout-place
 ci: lint model-check function synth layout-place layout-check placed-equivalence early
 
 # from a clean checkout to the filled GDS, the hand-off views, sign-off and the own checks
-# Release 1.1 is the metal-only change of release 1.0's layout, which is rebuilt from its own commit.
+# Release 1.1 is rebuilt from its own commit, for the outline and pins that release 2.0 keeps.
 # The own checks also run after a failed sign-off, and the target fails if any failed.
 # The netlist simulations run on the netlist handed over in the views.
 SIGNOFF_ARGS ?=
-signoff: synth layout-revision views
+signoff: synth base-1.1 layout-eco views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/popa_rcr 2>&1 | tee build/signoff.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \

@@ -61,6 +61,8 @@ export FASTROUTE_TCL =
 # macros and pins
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# the signal pins of release 1.1, listed from its final DEF by scripts/pin_list.py
+export PIN_LIST = $(FLOW_DIR)/pins.tsv
 
 # power grid
 # the outline counts scan flops, so they replace the plain flops before anything is placed
@@ -151,6 +153,3 @@ export ECO_ROUNDS = 2
 # decap within this distance (um) of a new cell is removed, and no cell moves further than the limit (um, x and y)
 export ECO_DECAP_CLEARANCE = 4
 export ECO_MAX_DISPLACEMENT = 60 10
-
-# metal-only change of a released layout
-export ECO_TOP_ROUTING_LAYER = Metal5

@@ -165,34 +165,6 @@ if part == "feol":
                 rules["GFil_size_x"] + rules["GFil_c"], rules["GFil_size_y"] + rules["GFil_c"], "fill_gatpoly")
     note(f"Activ {activ}, GatPoly {poly}")
 
-# A revision keeps the fill of its start layout and fills again only within a window around the
-# metal that changed, so that the fill elsewhere stays exactly as it was.
-window = None
-if command == "revise":
-    if part == "feol":
-        sys.exit("fill: the front-end fill of a revision is the start layout's own")
-    start_source, start_part = sys.argv[6:8]
-    start = db.Layout()
-    start.read(start_source)
-    start_srams = [cell.cell_index() for cell in start.each_cell() if cell.name.startswith(macro_prefix)]
-    start_shapes = start.top_cell().begin_shapes_rec(start.layer(int(part), 0))
-    start_shapes.unselect_cells(start_srams)
-    changed = (db.Region(start_shapes).merged() ^ drawn(int(part))).merged()
-    start_fill = db.Layout()
-    start_fill.read(start_part)
-    kept = db.Region(start_fill.top_cell().shapes(start_fill.layer(int(part), 22)))
-    window = changed.sized(um(10.0))
-    kept = kept.not_interacting(window)
-    top.shapes(layout.layer(int(part), 22)).insert(kept)
-    note(f"layer {part}: {changed.count()} changed shapes, {kept.count()} fill shapes kept")
-
-
-def limited(region, layer, spacing):
-    if window is None:
-        return region
-    return (region & window) - db.Region(top.shapes(layout.layer(layer, 22))).sized(um(spacing))
-
-
 # metals: squares of 2.4 um, then squares of 1 um in what is left
 metal_spacing = rules["MFil_c"] + 0.08
 fill_spacing = rules["MFil_b"]
@@ -200,7 +172,6 @@ for layer in [layer for layer in (8, 10, 30, 50, 67) if part == str(layer)]:
     metal_area = area - drawn(layer).sized(um(metal_spacing)) - keep_out - drawn(layer, 23) - drawn(layer, 24)
     if layer != 67:
         metal_area -= macro_outlines.sized(um(1.2))
-    metal_area = limited(metal_area, layer, fill_spacing)
     large = fill(metal_area, [((layer, 22), (0.0, 0.0, 2.4, 2.4))], 3.2, 3.2, f"fill_metal_{layer}_large")
     metal_area -= db.Region(top.begin_shapes_rec(layout.layer(layer, 22))).sized(um(fill_spacing))
     small = fill(metal_area, [((layer, 22), (0.0, 0.0, 1.0, 1.0))], 1.6, 1.6, f"fill_metal_{layer}_small")
@@ -209,7 +180,6 @@ for layer in [layer for layer in (8, 10, 30, 50, 67) if part == str(layer)]:
 # TopMetal1 in bars of 5 x 10 um; TopMetal2 belongs to the chip and gets none
 if part == "126":
     top_area = area - drawn(126).sized(um(rules["TM1Fil_c"] + 0.05)) - keep_out - drawn(126, 23) - drawn(126, 24)
-    top_area = limited(top_area, 126, rules["TM1Fil_b"])
     counts = fill(top_area, [((126, 22), (0.0, 0.0, 5.0, 10.0))], 8.05, 13.05, "fill_topmetal1")
     note(f"TopMetal1 {counts}")
 

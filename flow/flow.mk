@@ -5,7 +5,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 # the copied netlist is never made again within one call, or every stage would run anew
 LAYOUT_KEEP_NETLIST = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: base-1.0 layout-revision layout-revision-fill layout-revision-check layout-synth layout-floorplan layout-global-place layout-place layout-cts layout-route layout-final \
+.PHONY: base-1.0 base-1.1 layout-synth layout-floorplan layout-global-place layout-place layout-cts layout-route layout-final \
   layout-eco layout-fill layout-picture layout-final-check layout-check layout-clean views
 
 # release 1.0, rebuilt from its own commit, is the start of the metal-only change of release 1.1
@@ -25,37 +25,25 @@ base-1.0:
 	  { tail -30 $(BASE_DIR)/build.log; exit 1; }
 	cd $(BASE_RESULTS) && sha256sum -c $(abspath $(BASE_CHECKSUM))
 
-# release 1.1: the metal-only change on release 1.0's final database, in a flow variant of its own
-ECO_RESULTS = $(abspath build/flow_b/results/ihp-sg13g2/popa_rcr/eco)
+# release 1.1, the metal-only change of release 1.0, rebuilt from its own commit, whose rules rebuild
+# release 1.0 in turn. Its final DEF is the start that release 2.0 keeps the outline and pins of.
+RELEASE_1_1 = 76ced249734a4b4d2cd8fa2b4761aee7f32c62ae
+REVISION_DIR = $(abspath build/base-1.1)
+REVISION_RESULTS = $(REVISION_DIR)/build/flow_b/results/ihp-sg13g2/popa_rcr/eco
+REVISION_CHECKSUM = runs/base-1.1.sha256
+base-1.1:
+	@git cat-file -e $(RELEASE_1_1)^{commit} 2>/dev/null || \
+	  { echo "base-1.1: release 1.1 (commit $(RELEASE_1_1)) is not in this checkout's history"; exit 1; }
+	if [ "$$(cat $(REVISION_DIR)/.exported 2>/dev/null)" != "$(RELEASE_1_1)" ]; then \
+	  rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR) && git archive $(RELEASE_1_1) | tar -x -C $(REVISION_DIR) && \
+	  echo $(RELEASE_1_1) > $(REVISION_DIR)/.exported; fi
+	[ -f $(REVISION_DIR)/.built ] || { GIT_DIR=$(abspath $(shell git rev-parse --git-common-dir)) \
+	  $(MAKE) --no-print-directory -C $(REVISION_DIR) synth layout-revision > $(REVISION_DIR)/build.log 2>&1 && \
+	  touch $(REVISION_DIR)/.built; } || { tail -30 $(REVISION_DIR)/build.log; exit 1; }
+	cd $(REVISION_RESULTS) && sha256sum -c $(abspath $(REVISION_CHECKSUM))
+
 # the layout that is handed over, from which the views and the own checks are made
-FINAL_RESULTS = $(ECO_RESULTS)
-ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco
-layout-revision: base-1.0
-	rm -rf $(ECO_RESULTS) build/flow_b/logs/ihp-sg13g2/popa_rcr/eco build/flow_b/objects/ihp-sg13g2/popa_rcr/eco \
-	  build/flow_b/reports/ihp-sg13g2/popa_rcr/eco && mkdir -p $(ECO_RESULTS)
-	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=8_metal_eco
-	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_FLOW) do-6_report do-gds
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-revision-fill
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-picture PICTURE_RESULTS=$(ECO_RESULTS)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-revision-check
-
-# release 1.0's front-end fill as it was, and its metal fill again only where the metal changed
-ECO_FILL_DIR = $(abspath build/flow_b/objects/eco_fill)
-BASE_FILL_DIR = $(BASE_DIR)/build/flow_b/objects/fill
-layout-revision-fill:
-	rm -rf $(ECO_FILL_DIR) && mkdir -p $(ECO_FILL_DIR)
-	cp $(BASE_FILL_DIR)/feol.gds $(ECO_FILL_DIR)/feol.gds
-	printf '%s\n' $(filter-out feol,$(FILL_PARTS)) | xargs -P $(words $(FILL_PARTS)) -I{} $(FILL_PYTHON) flow/fill.py revise \
-	  $(ECO_RESULTS)/6_1_merged.gds $(ECO_FILL_DIR)/{}.gds RM_IHPSG13 {} $(BASE_RESULTS)/6_1_merged.gds $(BASE_FILL_DIR)/{}.gds
-	$(FILL_PYTHON) flow/fill.py merge $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds RM_IHPSG13 \
-	  $(foreach part,$(FILL_PARTS),$(ECO_FILL_DIR)/$(part).gds)
-
-layout-revision-check:
-	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/final_checks.tcl) RUN_LOG_NAME_STEM=final_checks \
-	  FINAL_CHECK_INPUT=$(ECO_RESULTS)/6_final.odb
+FINAL_RESULTS = $(FLOW_RESULTS)
 
 layout-synth:
 	$(LAYOUT_FLOW) $(FLOW_RESULTS)/1_synth.odb

@@ -20,7 +20,7 @@ CHECK_DIR = build/checks
 CHECK_ENV = CHECK_INPUT=$(abspath $(DB)) CHECK_WORK=$(abspath $(CHECK_DIR))
 CHECK_COMMAND = $(CHECK_TOOL) -exit -no_splash -threads $(CHECK_THREADS)
 
-.PHONY: check-clock check-decap check-spares check-supply check-ir check-density check-base-layers check-layout check-views
+.PHONY: check-clock check-decap check-spares check-supply check-ir check-density check-supply-pins check-layout check-views
 
 check-clock:
 	@mkdir -p $(CHECK_DIR)
@@ -64,20 +64,18 @@ check-density:
 	set -o pipefail; $(or $(PYTHON_EXE),python3) scripts/check_density.py --gds $(DENSITY_GDS) --top $(DENSITY_TOP) \
 	  --work $(CHECK_DIR)/density --threads $(DENSITY_THREADS) --timeout $(DENSITY_TIMEOUT) 2>&1 | tee $(CHECK_DIR)/check_density.log
 
-# every layer below Metal1 of the final GDS against the GDS that a metal-only change started from
-BASE_GDS ?= $(BASE_RESULTS)/6_final.gds
-FINAL_GDS ?= $(FINAL_RESULTS)/6_final.gds
-BASE_LAYERS_TOP ?= popa_rcr
-BASE_LAYERS_THREADS ?= 4
-check-base-layers:
+# the supply pins of the final DEF against release 1.1's, which the chip's straps land on
+SUPPLY_PINS_START ?= $(REVISION_RESULTS)/6_final.def
+SUPPLY_PINS_FINAL ?= $(FINAL_RESULTS)/6_final.def
+check-supply-pins:
 	@mkdir -p $(CHECK_DIR)
-	set -o pipefail; $(or $(PYTHON_EXE),python3) scripts/check_base_layers.py "$(BASE_GDS)" "$(FINAL_GDS)" $(BASE_LAYERS_TOP) \
-	  --threads $(BASE_LAYERS_THREADS) 2>&1 | tee $(CHECK_DIR)/check_base_layers.log
+	set -o pipefail; python3 scripts/check_supply_pins.py $(SUPPLY_PINS_START) $(SUPPLY_PINS_FINAL) 2>&1 | \
+	  tee $(CHECK_DIR)/check_supply_pins.log
 
 # every check runs, and the target fails when any of them misses
 check-layout:
 	status=0; \
-	for check in clock decap spares supply ir density base-layers; do \
+	for check in clock decap spares supply supply-pins ir density; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; \
 	done; \
 	exit $$status

@@ -3,8 +3,8 @@ NETSIM_TOOLS_MK ?= $(NETSIM_ROOT)/tools/netsim.mk
 include $(NETSIM_TOOLS_MK)
 
 NETSIM_DIR ?= $(NETSIM_ROOT)/build/netsim
-# the handed-over layout, release 1.1's metal-only revision
-NETSIM_RESULTS ?= $(NETSIM_ROOT)/build/flow_b/results/ihp-sg13g2/popa_rcr/eco
+# the handed-over layout
+NETSIM_RESULTS ?= $(NETSIM_ROOT)/build/flow_b/results/ihp-sg13g2/popa_rcr/base
 # the routed database once it exists, else the placed one
 NETSIM_DB ?= $(firstword $(wildcard $(NETSIM_RESULTS)/6_final.odb) $(NETSIM_RESULTS)/3_place.odb)
 NETLIST ?= $(NETSIM_DIR)/popa_rcr.v

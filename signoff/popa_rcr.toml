@@ -3,15 +3,14 @@ design = "design.json"
 
 [files]
 synth = "build/synth/popa_rcr.v"
-def = "build/flow_b/results/ihp-sg13g2/popa_rcr/eco/6_final.def"
-gds = "build/flow_b/results/ihp-sg13g2/popa_rcr/eco/6_final.gds"
+def = "build/flow_b/results/ihp-sg13g2/popa_rcr/base/6_final.def"
+gds = "build/flow_b/results/ihp-sg13g2/popa_rcr/base/6_final.gds"
 
-# release 1.1 changes only metal and vias below TopMetal1 of release 1.0's layout
+# release 2.0 is a new layout in release 1.1's outline, with its ports and their pins
 [frozen]
-start = "build/base-1.0/build/flow_b/results/ihp-sg13g2/popa_rcr/base/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["TopMetal1"]
-reason = "release 1.1 is a metal-only change of release 1.0, whose base layers, pins, outline, supply grid and supply pins the chip already holds"
+start = "build/base-1.1/build/flow_b/results/ihp-sg13g2/popa_rcr/eco/6_final.def"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "release 2.0 drops into the chip where release 1.1 stood, so its outline, ports and pins are release 1.1's"
 
 # modes
 [[mode]]
