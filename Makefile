@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/netsim.mk
+include scripts/power_estimate.mk
 
 SIGNOFF_CONFIG = signoff/popa_rcr.toml
 PLACED_DB = $(FLOW_RESULTS)/3_place.odb
