@@ -146,6 +146,7 @@ foreach inst $clock_cells {
 }
 puts "clock_repair: [llength $clock_cells] clock cells held during repair"
 repair_timing_helper
+source $::env(FLOW_DIR)/scan_enable.tcl
 detailed_placement
 check_placement -verbose
 foreach inst $clock_cells {

@@ -98,6 +98,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # repair waits for POST_CTS_TCL, where the port budgets are read again against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# after that repair, drivers in the scan_en tree whose output slew (ns) is over this take a stronger cell
+export SCAN_ENABLE_SLEW = 0.4
 # the sram clock pins may lead the registers by up to 0.4 ns, which the read path needs
 export SRAM_CLOCK_LEAD = 0.35
 # one buf_8 pad is about 0.1 ns, so a tree within 0.06 ns of the target is left as it is
@@ -141,10 +143,16 @@ export DECAP_WINDOW_ROWS = 0.5
 # eco on the routed database
 # the eco and the views time the kit's extraction with the corner capacitance that sign-off uses
 export CORNER_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
-export ECO_HOLD_MARGIN = 0.05
+# the eco's hold slack read about 11 ps better than sign-off's in release 1.1, so it repairs to a margin
+# that covers that and keeps 0.05 ns
+export ECO_HOLD_MARGIN = 0.065
 export ECO_SETUP_MARGIN = 0.03
 # on a late path, a cell whose output slew (ns) is over this takes a stronger drive
 export ECO_RESIZE_SLEW = 0.5
+# a signal driver whose output slew (ns) is over this takes a stronger cell, or this buffer where the
+# library has none; the library's limits are 2.5 ns and 300 fF, which a weak cell reaches at about 2 ns
+export ECO_DRIVE_SLEW = 2.0
+export ECO_DRIVE_BUFFER = sg13g2_buf_4
 # one delay cell a round and end, longer ones for ends that still miss
 export ECO_HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # an end gets no delay cell where its setup slack is below this

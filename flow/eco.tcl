@@ -38,6 +38,43 @@ proc setup_ends {margin} {
   return [lsort -real -index 0 $ends]
 }
 
+# the next stronger cell of the same function, four or else two times the drive
+proc stronger_cell {inst} {
+  if {[regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family drive]} {
+    foreach factor {4 2} {
+      set candidate [[ord::get_db] findMaster ${family}_[expr {$drive * $factor}]]
+      if {$candidate ne "NULL" && [$candidate getName] ni $::env(DONT_USE_CELLS)} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+# Long routes can leave a weak driver near the slew or capacitance limit, which the repair at global
+# routing did not see. Each signal driver whose output switches slower than the set slew at the slow
+# corner takes the stronger cell, or a buffer at its output where the library has none.
+proc weak_drivers {} {
+  set weak {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew < $::env(ECO_DRIVE_SLEW)} {
+        continue
+      }
+      lappend weak [list $inst [stronger_cell $inst] $slew $net]
+    }
+  }
+  return $weak
+}
+
 proc report_corners {label} {
   set hold [lindex [lsort -real -index 0 [lmap path_end [find_timing_paths -path_delay min -group_path_count 1 -scenes fast] {
     list [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]
@@ -81,7 +118,9 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
   foreach end [lrange $late_ends 0 9] {
     puts [format "eco:   %.3f %s" {*}$end]
   }
-  if {[llength $ends] == 0 && [llength $late_ends] == 0} {
+  set weak [weak_drivers]
+  puts "eco: round $eco_round, [llength $weak] drivers over an output slew of $::env(ECO_DRIVE_SLEW) ns"
+  if {[llength $ends] == 0 && [llength $late_ends] == 0 && [llength $weak] == 0} {
     break
   }
 
@@ -117,16 +156,7 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
       if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch] || $inst in $new_cells} {
         continue
       }
-      set stronger ""
-      if {[regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family drive]} {
-        foreach factor {4 2} {
-          set candidate [[ord::get_db] findMaster ${family}_[expr {$drive * $factor}]]
-          if {$candidate ne "NULL" && [$candidate getName] ni $::env(DONT_USE_CELLS)} {
-            set stronger $candidate
-            break
-          }
-        }
-      }
+      set stronger [stronger_cell $inst]
       if {$stronger eq ""} {
         continue
       }
@@ -142,6 +172,35 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
     }
   }
   puts "eco: [llength $new_cells] cells resized for setup"
+
+  foreach entry $weak {
+    lassign $entry inst stronger slew net
+    if {$inst in $new_cells} {
+      continue
+    }
+    if {$stronger eq ""} {
+      set number [llength $new_cells]
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(ECO_DRIVE_BUFFER) \
+        -buffer_name eco_drive_$number -net_name eco_drive_net_$number]
+      set buffer_inst [$block findInst [get_full_name $buffer]]
+      $buffer_inst setLocation {*}[$inst getLocation]
+      $buffer_inst setPlacementStatus PLACED
+      puts [format "eco:   %s (%s) drives through %s (slew %.2f ns)" [$inst getName] [[$inst getMaster] getName] \
+        [$buffer_inst getName] $slew]
+      lappend new_cells $buffer_inst
+      lappend touched_nets $net [[$buffer_inst findITerm X] getNet]
+      continue
+    }
+    puts [format "eco:   %s from %s to %s for its drive (slew %.2f ns)" [$inst getName] [[$inst getMaster] getName] \
+      [$stronger getName] $slew]
+    $inst swapMaster $stronger
+    lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched_nets [$iterm getNet]
+      }
+    }
+  }
 
   # a delay cell at each end, longer ones for the ends that still miss, as long as setup keeps its margin
   for {set step 0} {$step < [llength $delay_cells] && [llength $ends] > 0} {incr step} {
