@@ -29,6 +29,7 @@ help:
 	@echo "make views               hand-off views in build/views"
 	@echo "make check-layout        own layout checks on the final database"
 	@echo "make check-views         hand-off views against the final database and the port budgets"
+	@echo "make check-lef           the abstract view's outline and pins against release 1.1's"
 	@echo "make sim-netlist         scan, reset and MBIST simulations of the final netlist"
 	@echo "make ci                  the checks that run on every landing"
 	@echo "make signoff             everything from a clean checkout, then sign-off"
@@ -80,5 +81,6 @@ signoff: synth base-1.1 layout-eco views
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory check-layout NETLIST=$(VIEWS_DIR)/popa_rcr.v || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-lef || status=1; \
 	$(MAKE) --no-print-directory -k sim-netlist NETLIST=$(VIEWS_DIR)/popa_rcr.v || status=1; \
 	exit $$status

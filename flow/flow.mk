@@ -133,7 +133,10 @@ views:
 	$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_FLOW) $(LAYOUT_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	  LOG_DIR=$(VIEWS_LOG_DIR) RUN_LOG_NAME_STEM=views_$(corner) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(corner) VIEW_MAIN_CORNER=typ \
 	  VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))" VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb \
-	  VIEW_SDC=$(abspath constraints/func.sdc) || exit 1;)
+	  VIEW_SDC=$(abspath constraints/func.sdc) || exit 1; \
+	  $(LAYOUT_FLOW) $(LAYOUT_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/views_arrival.tcl) \
+	  LOG_DIR=$(VIEWS_LOG_DIR) RUN_LOG_NAME_STEM=views_arrival_$(corner) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(corner) \
+	  VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))" VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb || exit 1;)
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/popa_rcr.gds
 	$(foreach mode,$(VIEW_MODES),$(LAYOUT_FLOW) $(LAYOUT_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
 	  LOG_DIR=$(VIEWS_LOG_DIR) RUN_LOG_NAME_STEM=views_sdc_$(mode) VIEW_MODE=$(mode) VIEW_LIB_FILES="$(VIEW_LIBS_typ)" \

@@ -39,17 +39,6 @@ read_sdc $work/timing_model_$corner.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# the port budgets count from the mean clock arrival at the registers, which the liberty cannot carry
-set arrival [open $views/$::env(DESIGN_NAME)_${corner}_arrival.txt w]
-foreach clock [all_clocks] {
-  set mean [mean_clock_arrival [get_name $clock]]
-  if {$mean <= 0} {
-    error "views: no clock arrival at the registers of [get_name $clock]"
-  }
-  puts $arrival [format "%s %.4f" [get_name $clock] $mean]
-}
-close $arrival
-
 # The model leaves out the exceptions that end in -to, so trst_n would keep a recovery check at the
 # falling-edge tdo flops and a setup and hold check at its clk synchronizer, both cut in the block's
 # constraints. Their check arcs are disabled instead, for the model alone.

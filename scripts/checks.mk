@@ -20,7 +20,7 @@ CHECK_DIR = build/checks
 CHECK_ENV = CHECK_INPUT=$(abspath $(DB)) CHECK_WORK=$(abspath $(CHECK_DIR))
 CHECK_COMMAND = $(CHECK_TOOL) -exit -no_splash -threads $(CHECK_THREADS)
 
-.PHONY: check-clock check-decap check-spares check-supply check-ir check-density check-supply-pins check-layout check-views
+.PHONY: check-clock check-decap check-spares check-supply check-ir check-density check-supply-pins check-layout check-views check-lef
 
 check-clock:
 	@mkdir -p $(CHECK_DIR)
@@ -100,3 +100,12 @@ check-views:
 	  --setup-uncertainty 0.35 --hold-uncertainty 0.05 --load 0.030 --port-slew $(VIEWS_PORT_SLEW) \
 	  2>&1 | tee $(VIEWS_CHECK_DIR)/check_views_lib.log || status=1; \
 	exit $$status
+
+# the abstract view's outline and pins against release 1.1's, whose views are made in its rebuild
+LEF_START ?= $(REVISION_DIR)/build/views/popa_rcr.lef
+check-lef:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	[ -f $(LEF_START) ] || $(MAKE) --no-print-directory -C $(REVISION_DIR) views > $(REVISION_DIR)/views.log 2>&1 || \
+	  { tail -20 $(REVISION_DIR)/views.log; exit 1; }
+	set -o pipefail; python3 scripts/compare_lef.py $(LEF_START) $(VIEWS_INPUT)/popa_rcr.lef 2>&1 | \
+	  tee $(VIEWS_CHECK_DIR)/check_lef.log
