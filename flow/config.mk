@@ -120,6 +120,9 @@ export ANTENNA_RATIO_MARGIN = 20
 # spare cells and decap, placed after the global route and before the detailed route
 export SPARE_CELLS = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_dfrbpq_1 sg13g2_buf_1
 export SPARE_REACH = 150
+# the grid of groups is laid out for a shorter reach, so that the farthest row site keeps a margin
+# to the limit where the legalizer moves a group or a bank's halo cuts into the grid
+export SPARE_GRID_REACH = 135
 export DECAP_CELL = sg13g2_decap_4
 # one decap_4 (1.92 um) every 16 um of row is 12 % of the row area, so that windows beside the
 # crowded pin edges, where many stretches are full, still reach 4 %

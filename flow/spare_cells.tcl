@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set reach $::env(SPARE_REACH)
+set reach $::env(SPARE_GRID_REACH)
 
 # logic regions between the bank columns, and the height of the rows
 set columns {}
