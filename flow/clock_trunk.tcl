@@ -1,3 +1,6 @@
+set ::decap_stage reserve
+source $::env(FLOW_DIR)/decap.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -7,19 +7,13 @@ set pitch [expr {round($::env(DECAP_PITCH) * $dbu)}]
 # the placer's site grid starts at the core, also in rows cut short beside a macro
 set origin [[$block getCoreArea] xMin]
 
-# The partial blockages beside the pin edges have done their work in global placement, and the legalizer
-# has kept them empty. They are removed, and their rows take decap at a closer pitch, because the windows
-# beside a pin edge find little free room anywhere else.
-set strips {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    set box [$blockage getBBox]
-    lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbBlockage_destroy $blockage
-  }
+# Decap goes in twice. Before the clock tree, one cell in each stretch of every row is placed and fixed,
+# so that the tree's buffers, pads and gates and the repairs cannot fill a window first. After the global
+# route, windows that are still short take decap in every free gap.
+set stage $::decap_stage
+if {$stage ni {reserve complete}} {
+  error "decap: no stage named $stage"
 }
-puts "decap: [llength $strips] partial blockages removed"
-set strip_pitch [expr {round($::env(DECAP_STRIP_PITCH) * $dbu)}]
 
 # what the rows already hold: cells, srams with their halos, and blockages
 set taken [dict create]
@@ -47,81 +41,101 @@ foreach inst [$block getInsts] {
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
-# soft blockages (the macro placer leaves some around the srams) bind only global placement
+# soft blockages (the macro placer leaves some around the srams) bind only global placement, and the
+# partial ones beside the pin edges are removed below
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
     continue
   }
   set box [$blockage getBBox]
   add_taken [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# one decap cell in each stretch of a row, in the first free gap; the stretches shift from row to row
-# so that no window lines up with their edges
-set count 0
-set missed 0
-set row_index 0
-foreach row $rows {
-  set box [$row getBBox]
-  set site_width [[$row getSite] getWidth]
-  set intervals [lsort -integer -index 0 [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]]
-  set spans {}
-  foreach strip $strips {
-    lassign $strip x_low y_low x_high y_high
-    if {$y_low < [$box yMax] && $y_high > [$box yMin] && $x_low < [$box xMax] && $x_high > [$box xMin]} {
-      lappend spans [list [expr {max($x_low, [$box xMin])}] [expr {min($x_high, [$box xMax])}] $strip_pitch]
+if {$stage eq "reserve"} {
+  # The partial blockages beside the pin edges have done their work in global placement, and the legalizer
+  # has kept them empty. They are removed, and their rows take decap at a closer pitch, because the windows
+  # beside a pin edge find little free room anywhere else.
+  set strips {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      set box [$blockage getBBox]
+      lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBlockage_destroy $blockage
     }
   }
-  lappend spans [list [$box xMin] [$box xMax] $pitch]
-  foreach span $spans {
-    lassign $span span_low span_high span_pitch
-    set shift [expr {($row_index * 7 % 11) * $span_pitch / 11}]
-    for {set start [expr {$span_low - $shift}]} {$start < $span_high} {incr start $span_pitch} {
-      set x [expr {max($start, $span_low)}]
-      set end [expr {min($start + $span_pitch, $span_high)}]
-      set placed 0
-      while {$x + $decap_width <= $end} {
-        set x [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
-        set blocker ""
-        foreach interval $intervals {
-          lassign $interval low high
-          if {$low < $x + $decap_width && $high > $x} {
-            set blocker $high
-            break
-          }
-          if {$low >= $x + $decap_width} {
-            break
-          }
-        }
-        if {$blocker eq ""} {
-          if {$x + $decap_width > $end} {
-            break
-          }
-          set inst [odb::dbInst_create $block $master decap_[incr count]]
-          $inst setOrient [$row getOrient]
-          $inst setLocation $x [$box yMin]
-          $inst setPlacementStatus PLACED
-          set intervals [lsort -integer -index 0 [concat $intervals [list [list $x [expr {$x + $decap_width}]]]]]
-          dict lappend taken [$box yMin] [list $x [expr {$x + $decap_width}]]
-          set placed 1
-          break
-        }
-        set x $blocker
-      }
-      if {!$placed && $span_pitch == $pitch && $end - max($start, $span_low) >= $pitch / 2} {
-        incr missed
+  puts "decap: [llength $strips] partial blockages removed"
+  set strip_pitch [expr {round($::env(DECAP_STRIP_PITCH) * $dbu)}]
+
+  # one decap cell in each stretch of a row, in the first free gap; the stretches shift from row to row
+  # so that no window lines up with their edges
+  set count 0
+  set missed 0
+  set row_index 0
+  foreach row $rows {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set intervals [lsort -integer -index 0 [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]]
+    set spans {}
+    foreach strip $strips {
+      lassign $strip x_low y_low x_high y_high
+      if {$y_low < [$box yMax] && $y_high > [$box yMin] && $x_low < [$box xMax] && $x_high > [$box xMin]} {
+        lappend spans [list [expr {max($x_low, [$box xMin])}] [expr {min($x_high, [$box xMax])}] $strip_pitch]
       }
     }
+    lappend spans [list [$box xMin] [$box xMax] $pitch]
+    foreach span $spans {
+      lassign $span span_low span_high span_pitch
+      set shift [expr {($row_index * 7 % 11) * $span_pitch / 11}]
+      for {set start [expr {$span_low - $shift}]} {$start < $span_high} {incr start $span_pitch} {
+        set x [expr {max($start, $span_low)}]
+        set end [expr {min($start + $span_pitch, $span_high)}]
+        set placed 0
+        while {$x + $decap_width <= $end} {
+          set x [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
+          set blocker ""
+          foreach interval $intervals {
+            lassign $interval low high
+            if {$low < $x + $decap_width && $high > $x} {
+              set blocker $high
+              break
+            }
+            if {$low >= $x + $decap_width} {
+              break
+            }
+          }
+          if {$blocker eq ""} {
+            if {$x + $decap_width > $end} {
+              break
+            }
+            set inst [odb::dbInst_create $block $master decap_[incr count]]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [$box yMin]
+            $inst setPlacementStatus PLACED
+            set intervals [lsort -integer -index 0 [concat $intervals [list [list $x [expr {$x + $decap_width}]]]]]
+            dict lappend taken [$box yMin] [list $x [expr {$x + $decap_width}]]
+            set placed 1
+            break
+          }
+          set x $blocker
+        }
+        if {!$placed && $span_pitch == $pitch && $end - max($start, $span_low) >= $pitch / 2} {
+          incr missed
+        }
+      }
+    }
+    incr row_index
   }
-  incr row_index
+  puts "decap: $count cells of $::env(DECAP_CELL), $missed stretches full"
+  global_connect
+  return
 }
-puts "decap: $count cells of $::env(DECAP_CELL), $missed stretches full"
 
 # Windows whose stretches the placement left mostly full, such as those at the clock trunk's taps, can
-# stay under the share. Every free gap in their bins then takes decap. Bins and windows are those of
-# the final check, with half a point of margin.
-set bin [expr {20 * $dbu}]
-set target [expr {$::env(DECAP_MIN_SHARE) + 0.005}]
+# stay under the share. Every free gap in their bins then takes decap. Windows are those of the decap
+# check (100 um, moved in steps of 10 um), with a point of margin for the decap that the eco removes.
+set bin [expr {10 * $dbu}]
+set span [expr {100 / 10}]
+set target [expr {$::env(DECAP_MIN_SHARE) + 0.01}]
 set keep_outs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -146,9 +160,14 @@ proc overlap {x_low y_low x_high y_high box} {
   return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
 }
 
-set row_area [dict create]
+set core [$block getCoreArea]
+set bins_x [expr {[$core xMax] / $bin + 1}]
+set bins_y [expr {[$core yMax] / $bin + 1}]
+array unset row_area
+array unset decap_area
 foreach row $rows {
   set box [$row getBBox]
+  set y_bin [expr {[$box yMin] / $bin}]
   for {set x [expr {([$box xMin] / $bin) * $bin}]} {$x < [$box xMax]} {incr x $bin} {
     set x_low [expr {max($x, [$box xMin])}]
     set x_high [expr {min($x + $bin, [$box xMax])}]
@@ -157,38 +176,58 @@ foreach row $rows {
       set area [expr {$area - [overlap $x_low [$box yMin] $x_high [$box yMax] $keep_out]}]
     }
     if {$area > 0} {
-      dict incr row_area "[expr {$x / $bin}],[expr {[$box yMin] / $bin}]" [expr {round($area)}]
+      set key [expr {$x / $bin}],$y_bin
+      set row_area($key) [expr {([info exists row_area($key)] ? $row_area($key) : 0.0) + $area}]
     }
   }
 }
-set decap_area [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $master} {
     set box [$inst getBBox]
-    dict incr decap_area "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" [expr {[$box dx] * [$box dy]}]
+    set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
+    set decap_area($key) [expr {([info exists decap_area($key)] ? $decap_area($key) : 0.0) + double([$box dx]) * [$box dy]}]
   }
 }
-set core [$block getCoreArea]
-set full_window [expr {100.0 * 100.0 * $dbu * $dbu}]
-set short_bins [dict create]
-for {set i 0} {$i + 5 <= [$core xMax] / $bin + 1} {incr i} {
-  for {set j 0} {$j + 5 <= [$core yMax] / $bin + 1} {incr j} {
-    set rows_here 0.0
-    set decap_here 0.0
-    for {set a $i} {$a < $i + 5} {incr a} {
-      for {set b $j} {$b < $j + 5} {incr b} {
-        if {[dict exists $row_area $a,$b]} {
-          set rows_here [expr {$rows_here + [dict get $row_area $a,$b]}]
-        }
-        if {[dict exists $decap_area $a,$b]} {
-          set decap_here [expr {$decap_here + [dict get $decap_area $a,$b]}]
-        }
-      }
+
+# sums over the bins below and left of each corner, so that every window is four lookups
+for {set i 0} {$i <= $bins_x} {incr i} {
+  set row_sum(0,$i) 0.0
+  set decap_sum(0,$i) 0.0
+}
+for {set j 1} {$j <= $bins_y} {incr j} {
+  set row_line 0.0
+  set decap_line 0.0
+  set row_sum($j,0) 0.0
+  set decap_sum($j,0) 0.0
+  for {set i 1} {$i <= $bins_x} {incr i} {
+    set key [expr {$i - 1}],[expr {$j - 1}]
+    if {[info exists row_area($key)]} {
+      set row_line [expr {$row_line + $row_area($key)}]
     }
-    if {$rows_here >= $::env(DECAP_WINDOW_ROWS) * $full_window && $decap_here < $target * $rows_here} {
-      for {set a $i} {$a < $i + 5} {incr a} {
-        for {set b $j} {$b < $j + 5} {incr b} {
-          dict set short_bins $a,$b 1
+    if {[info exists decap_area($key)]} {
+      set decap_line [expr {$decap_line + $decap_area($key)}]
+    }
+    set row_sum($j,$i) [expr {$row_sum([expr {$j - 1}],$i) + $row_line}]
+    set decap_sum($j,$i) [expr {$decap_sum([expr {$j - 1}],$i) + $decap_line}]
+  }
+}
+set full_window [expr {100.0 * 100.0 * $dbu * $dbu}]
+array unset short_bins
+set short_windows 0
+for {set i 0} {$i + $span <= $bins_x} {incr i} {
+  for {set j 0} {$j + $span <= $bins_y} {incr j} {
+    set i1 [expr {$i + $span}]
+    set j1 [expr {$j + $span}]
+    set rows_here [expr {$row_sum($j1,$i1) - $row_sum($j,$i1) - $row_sum($j1,$i) + $row_sum($j,$i)}]
+    if {$rows_here < $::env(DECAP_WINDOW_ROWS) * $full_window} {
+      continue
+    }
+    set decap_here [expr {$decap_sum($j1,$i1) - $decap_sum($j,$i1) - $decap_sum($j1,$i) + $decap_sum($j,$i)}]
+    if {$decap_here < $target * $rows_here} {
+      incr short_windows
+      for {set a $i} {$a < $i1} {incr a} {
+        for {set b $j} {$b < $j1} {incr b} {
+          set short_bins($a,$b) 1
         }
       }
     }
@@ -207,7 +246,7 @@ foreach row $rows {
     lassign $interval low high
     set x [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
     while {$x + $decap_width <= min($low, [$box xMax])} {
-      if {[dict exists $short_bins [expr {$x / $bin}],$y_bin]} {
+      if {[info exists short_bins([expr {$x / $bin}],$y_bin)]} {
         set inst [odb::dbInst_create $block $master decap_top_[incr added]]
         $inst setOrient [$row getOrient]
         $inst setLocation $x [$box yMin]
@@ -219,4 +258,4 @@ foreach row $rows {
   }
 }
 global_connect
-puts "decap: [dict size $short_bins] bins of windows under [format %.1f [expr {100.0 * $target}]] %, $added more cells there"
+puts "decap: $short_windows windows under [format %.1f [expr {100.0 * $target}]] %, $added more cells in their [array size short_bins] bins"

@@ -23,4 +23,5 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/spare_cells.tcl
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_spares.rpt
 
+set ::decap_stage complete
 source $::env(FLOW_DIR)/decap.tcl
