@@ -6,8 +6,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/popa_rcr.v"
-def = "build/flow_b/results/ihp-sg13g2/popa_rcr/eco/6_final.def"
-gds = "build/flow_b/results/ihp-sg13g2/popa_rcr/eco/6_final.gds"
+def = "build/flow_b/results/ihp-sg13g2/popa_rcr/base/6_final.def"
+gds = "build/flow_b/results/ihp-sg13g2/popa_rcr/base/6_final.gds"
 
 [decks]
 extra_rules = true
