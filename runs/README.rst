@@ -317,6 +317,87 @@ something follows the table.
      - 0
      - 934,792
      - `release-3 <release-3.rst>`_
+   * - place-3
+     - placement (release 2.0 RTL, pins from release 1.1's list)
+     - +0.46
+     - 0
+     - - (no tree)
+     -
+     -
+     -
+     - `release 2.0 layouts <layout-2.rst>`_
+   * - full-3
+     - ECO, GDS
+     - +0.72 (flow)
+     - 0
+     -
+     - none short
+     - 0
+     -
+     - `release 2.0 layouts <layout-2.rst>`_
+   * - full-4
+     - ECO, GDS
+     - sign-off +0.431
+     - 0
+     - sign-off +0.054
+     - none short
+     - 0
+     - 923,472
+     - `release 2.0 layouts <layout-2.rst>`_
+   * - full-5
+     - ECO (rejected: setup -2.966 after upsizing 115 drivers)
+     - -2.966 (ECO)
+     -
+     - +0.068 (ECO)
+     -
+     -
+     -
+     - `release 2.0 layouts <layout-2.rst>`_
+   * - full-6
+     - ECO, GDS
+     - sign-off +0.430
+     - 0
+     - sign-off +0.054
+     - none short (3,284 tracks over)
+     - 0
+     - 923,522
+     - `release 2.0 layouts <layout-2.rst>`_
+   * - full-7
+     - ECO, GDS (second clone)
+     - sign-off +0.481
+     - 0
+     - sign-off +0.048
+     - none short
+     - 0
+     - 925,052
+     - `release 2.0 layouts <layout-2.rst>`_
+   * - full-8, full-9
+     - ECO, GDS (decap misses at the trunk)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `release 2.0 layouts <layout-2.rst>`_
+   * - full-10
+     - fill (stopped: tree target 3.18 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release 2.0 layouts <layout-2.rst>`_
+   * - full-11
+     - ECO, GDS (second clone, commit 4c0b8ca)
+     - sign-off +0.638
+     - 0
+     - sign-off +0.058
+     - none short (8,945 tracks over)
+     - 0
+     - 924,221
+     - `release 2.0 layouts <layout-2.rst>`_
 
 Sign-off runs (whole runs of the sign-off command on a layout's final DEF and
 GDS, unless the layout column names ``--only``):
@@ -381,6 +462,20 @@ GDS, unless the layout column names ``--only``):
        timing checks, placement, goals)
      - timing passed; goals missed only the bench figures it did not run
      - `capture-1 and capture-2 <capture.rst>`_
+   * - power-1
+     - release 1.1 rebuilt (``--only power``, 2.0's limits)
+     - PASS: 26.075 mW
+     - `power-1 <power-1.rst>`_
+   * - function-1
+     - release 2.0 RTL (``make function``)
+     - PASS: lock, design, bench, coverage 99.1% and 96.5%, mutants 96.7%
+       and 90%
+     - verification notes, Coverage and mutants
+   * - full-4, full-6, full-7, full-11
+     - ``--only`` every layout, timing and power group
+     - full-4 FAIL on electrical (5 pins); full-6, full-7 and full-11 passed
+       all 16 (20.920, 20.907 and 20.867 mW)
+     - `release 2.0 layouts <layout-2.rst>`_
 
 Own-check runs on the final layout, outside the sign-off command:
 
@@ -422,3 +517,18 @@ Own-check runs on the final layout, outside the sign-off command:
      - copies of base-1's GDS and database, and base-1's netlist
      - each check failed on its bad inputs and passed on the good ones
      - `base-1 and revision-1 <revision.rst>`_
+   * - full-6 checks
+     - full-6
+     - ``check-layout`` missed decap (30 windows, worst 2.37%); every other own
+       check and all 20 netlist simulations passed
+     - `release 2.0 layouts <layout-2.rst>`_
+   * - full-11 checks
+     - full-11
+     - ``check-decap`` (lowest 6.55%), ``check-clock`` (skew 0.562 ns),
+       ``check-spares`` (131.3 um), ``check-views`` and ``check-lef`` passed
+     - `release 2.0 layouts <layout-2.rst>`_
+   * - checks-bad-2
+     - copies of release 1.1's DEF, LEF and Liberty with one fault each
+     - ``check-supply-pins``, ``check-lef``, the pin list and the Liberty
+       comparison failed on each and passed on the good files
+     - `checks-bad-2 <checks-2.rst>`_
