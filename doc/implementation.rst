@@ -196,7 +196,16 @@ On the extracted database of run full-1 the flops see 1.86 to 2.06 ns and the
 SRAM clock pins 1.61 to 1.68 ns at the slow corner, so insertion is at most
 2.06 ns (limit 3.0 ns) and the spread over every ``clk`` sink is 0.45 ns
 (limit 0.6 ns). ``tck`` has its own tree from the south edge, with 0.03 ns of
-skew over 62 sinks. ``scan_en`` has its own buffer tree.
+skew over 62 sinks. ``scan_en`` has its own buffer tree. After the repair
+that follows the tree, any of its drivers whose output slew is over 0.4 ns
+takes a stronger cell, which keeps every ``SCE`` pin under 0.5 ns at the slow
+corner.
+
+Release 2.0 has 115 clock gates in the layout (70 in release 1.1). The
+registers' trees are padded to 2.78 ns at the tree stage, and on the extracted
+database of release-5 the ``clk`` insertion is 2.28 to 2.84 ns with 0.56 ns of
+skew, the latest sinks behind the parser's carrier gate and the earliest the
+SRAM clock pins, which lead by design.
 
 Power grid
 ----------
@@ -249,20 +258,26 @@ crossing bounded by one shift period (run capture-2 in runs/).
 Decap and spare cells
 ---------------------
 
-Decap cells (``sg13g2_decap_4``) fill the free row space before detailed
-routing, so that every 100 x 100 um window of logic holds at least 4% of its
-row area in decap. Spare-cell groups (two-input NAND and NOR, two inverters, a
-two-input multiplexer, a flop and a buffer, with their inputs tied) are placed
-on a grid so that every row site lies within 150 um of a whole group. They are
-outside the scan chains. The spare-cell map is a hand-off view.
+Decap cells (``sg13g2_decap_4``) go in so that every 100 x 100 um window of
+logic holds at least 4% of its row area in decap. Before the clock tree, one
+cell is placed and fixed in each 16 um stretch of every row (every 6 um beside
+the SRAM pin edges), so that the tree's buffers, gates and pads and the
+repairs cannot fill a window first. After the global route, every free gap of
+a window still under 5% takes decap as well. In release 2.0's first layouts,
+with all decap placed after the global route, the rows of channel 2 at the
+clock trunk were full once the tree was built, and 30 windows there held 2.4%
+(run layout records, full-6 and full-8).
 
-Release 1.1 is a metal-only revision of release 1.0's final database
-(``flow/metal_eco.tcl``). It moves pins from net to net, checks that each
-stood on its release 1.0 net, routes the nets that lose a pin anew and joins
-those that only gain pins, on Metal2 to Metal5, and refuses a result with a
-rerouted net on TopMetal1 or a changed cell count. The front-end fill is
-release 1.0's, and the metal fill is drawn again only within 10 um of metal
-that changed.
+Spare-cell groups (two-input NAND and NOR, two inverters, a two-input
+multiplexer, a flop and a buffer, with their inputs tied) are placed on a grid
+laid out for a reach of 135 um, so that every row site lies within 150 um of
+a whole group with a margin for the legalizer. They are outside the scan
+chains. The spare-cell map is a hand-off view.
+
+Release 1.1 is a metal-only revision of release 1.0's final database. Its
+scripts (the pin moves, the rerouting below TopMetal1 and the fill drawn again
+only near changed metal) stay in its own commit, 76ced24, which ``make
+base-1.1`` rebuilds, and release 2.0 is laid out anew from its RTL.
 
 Fill
 ----
@@ -399,3 +414,59 @@ the new gate is open.
      - Not taken. It changes what the banks hold, which release 2.0's
        same-function rule excludes, and P1 to P5 are estimated at 5.1 to
        5.5 mW against the 4.1 mW needed.
+
+P1 to P5 were judged at placement with the flow's power estimate (``make
+power-estimate``, the workload's activity on the placed netlist, clock nets
+still ideal): 12.754 mW against 15.085 mW for release 1.0's placement (run
+place-3). The estimate counts about half of a flop's clock-pin power, so it
+ranks levers but reads low; on one routed layout it gave 18.606 mW where
+sign-off's power check gave 20.920 mW, with every kind but the flops within
+2.3% (run full-6).
+
+Release 2.0 (release-5) draws 20.867 mW, 5.208 mW under release 1.1. By kind
+(sign-off's per-instance power of runs power-1 and release-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.1 (mW)
+     - Release 2.0 (mW)
+     - Change (mW)
+   * - Flops
+     - 11.638
+     - 7.417
+     - -4.221
+   * - Clock tree (buffers and pads)
+     - 7.669
+     - 6.396
+     - -1.273
+   * - Logic
+     - 3.742
+     - 3.673
+     - -0.069
+   * - Repair buffers (``rebuffer``)
+     - 1.509
+     - 1.702
+     - +0.193
+   * - SRAMs
+     - 1.026
+     - 1.017
+     - -0.009
+   * - Clock gates
+     - 0.122
+     - 0.205
+     - +0.083
+   * - Other repair, hold and port buffers, physical cells
+     - 0.368
+     - 0.459
+     - +0.091
+   * - Total
+     - 26.075
+     - 20.867
+     - -5.208
+
+The bank interfaces' flops fell from 3.229 to 0.395 mW, the accumulator's from
+2.091 to 1.378 mW, the channels' from 0.893 to 0.550 mW and the parser's from
+0.656 to 0.478 mW. The balancing pads rose from 448 (0.690 mW) to 755
+(0.954 mW), because every new gated tree is padded up to the latest one.

@@ -173,7 +173,45 @@ the unknown-value check.
 Coverage and mutants
 --------------------
 
-Sign-off run tag-1 (``--only bench,coverage,mutants`` on the release 1.1 RTL)
+On the release 2.0 RTL, sign-off run function-1 (``make function``: lock,
+design, bench, coverage and mutants) measured 99.1% of lines and 96.5% of
+branches, and caught 29 of 30 mutants over all modules (three proved
+equivalent, one set aside) and 18 of 20 in control logic (one proved
+equivalent, one set aside). The two control survivors are the ones analysed
+below. The survivor over all modules is new with the collar's clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no output changes
+   * - ``bank_interface`` ``address_q`` never reset
+     - ``address_q`` reaches only the macro's ``A_BIST_ADDR``, which the macro
+       reads only while ``A_BIST_EN`` (``select_q``) is high. The collar's
+       gate opens in the cycle in which ``bist_select`` rises, so
+       ``address_q`` loads the controller's address one edge before
+       ``select_q`` rises, and its reset value is never read. A test at the
+       ports cannot see it. It shows in a four-state simulation as an unknown
+       on ``A_BIST_ADDR`` while the macro ignores the port, which the netlist
+       simulations do not judge because the netlist keeps the reset.
+
+The clock gates of the power levers P1 to P5 hold values that no output sees
+while they are closed, so the bench alone cannot catch a mutant that keeps a
+gate open a cycle too long. Assertions in the RTL hold those values instead:
+``collar_idle_while_stopped`` in both memory interfaces (an idle bus and
+``active_q`` and ``compare_q`` low while the collar's clock is stopped),
+``return_zero_while_stopped`` in ``bank_channel`` (the return register holds
+zero between captures) and ``write_takes_valid_word`` in ``accumulator``
+(every bank write and FIFO write takes a word whose valid bit was set). They
+pass in every run. The design review's simulation of the old and new
+collars side by side (615,681 cycles, 21 March runs, 29 aborts, random core
+resets) found no difference, and failed with 1,074 mismatches and failures of
+the assertion when the collar's enable was cut to ``bist_select`` alone. The
+gates of P1, P4 and P5 keep exactly the values of the registers they replace,
+so a mutant that holds one of them open changes nothing, as for any enable
+that only saves power.
+
+Release 1.1's figures follow. Sign-off run tag-1 (``--only bench,coverage,mutants`` on the release 1.1 RTL)
 measured 99.1% of lines and 96.5% of branches, and caught 30 of 30 mutants
 over all modules and 18 of 20 in control logic, with four proved equivalent
 and one set aside. Seventeen more were set aside by rule and redrawn, without
@@ -211,7 +249,17 @@ Equivalence and the RTL comparison
 ----------------------------------
 
 Sign-off compares the final netlist with its references register by
-register (run signoff-4 of release-3). ``equiv`` proved all 5,524 registers,
+register. In run release-5 (release 2.0), ``equiv`` proved all 5,526
+registers, 47 outputs and 3,742 macro inputs of the final netlist equal to the
+synthesized 2.0 RTL (``files.synth``), with the clocks, edges and resets of all
+5,513 flops. ``rtl`` passed as well, with 477 of its 20,341 compare points (the
+lanes' ``stage1_i`` registers) on 64 random runs of 20,000 cycles rather than a
+proof. ``frozen`` held the final layout to release 1.1's final DEF in pins,
+pin order, outline and ports, and ``gatesim`` ran every bench run on the
+synthesized and the final netlist from three random start states and from
+all ones.
+
+In run signoff-4 of release-3 (release 1.1): ``equiv`` proved all 5,524 registers,
 47 outputs and 3,742 macro inputs of the final netlist equal to the
 synthesized 1.1 RTL (``files.synth``), which the layout is not rebuilt from.
 ``rtl`` compares the final netlist with the RTL itself. It passed, but it is
@@ -301,10 +349,12 @@ and each was seen to fail on a damaged copy made by a generator in
      - Every density rule of the kit's deck on Activ, GatPoly, Metal1 to
        Metal5 and TopMetal1 run and passed on the filled GDS; TM2.c and
        TM2.d printed as the chip's
-   * - ``check-base-layers``
-     - Every GDS layer below Metal1 of the handed-over GDS equal, after
-       flattening, to that of release 1.0's GDS, from which the metal-only
-       change started
+   * - ``check-supply-pins``
+     - Every VDD and VSS pin shape of the final DEF equal to release 1.1's,
+       where the chip's straps land
+   * - ``check-lef`` (with the views)
+     - The abstract's size, class, origin and every pin's direction, use and
+       shapes equal to release 1.1's abstract
    * - ``layout-check``
      - The committed outline, placeable utilization 52%, halos, pin sides,
        macro orientation, chain count and length, routing layers (on the
@@ -331,26 +381,16 @@ spares-bad-1). Not tried: a
 group without one of its cells, an unplaced spare, and a spare that drives a
 scan pin or a port.
 
-``check-base-layers`` sees what sign-off's database comparison cannot, because
-the front-end fill is drawn into the GDS alone. It compares every layer and
-datatype with shapes under the top cell of either file, except the metal
-stack (Metal1 to TopMetal2 and their vias, with every datatype), whose layer
-numbers it reads from the kit's layer properties and prints. Both top cells
-are flattened and the merged shapes of each layer are XORed in tiles of
-200 um, so a change of hierarchy alone does not count. A label counts as a
-box of 2 dbu at its origin, and the labels of a layer must carry the same
-strings. The check passes only when every XOR is empty and both files hold
-the same top cell and the same layers below Metal1. On release 1.1 it
-compared 11 layers (Activ, the Activ fill, GatPoly, Cont, pSD, DigiBnd, SRAM,
-NWell, the text labels, Recog.diode and prBoundary), 50.3 million Activ and
-62.4 million Cont shapes among them, and found them equal (run release-3).
-It was seen to fail on an Activ fill shape moved by 10 nm, an added GatPoly
-fill shape (release 1.0 has no GatPoly fill to move), an inverter moved by
-one site, one lone contact removed, a label moved by 10 nm, a label renamed,
-a truncated or missing file and a wrong top cell, and to pass on a copy
-changed only on metal and on one with a doubled contact removed (run
-base-layers-bad-1). Not compared: a label's orientation, size and properties, shape properties, and
-cells outside the top cell.
+Release 1.1's metal-only checks (``check-base-layers`` and ``frozen``
+against release 1.0) stay in its own commit, 76ced24, which ``make base-1.1``
+builds; release 2.0 is a new layout and does not run them. Its ``frozen``
+check holds the final DEF to release 1.1's final DEF in pins, pin order,
+outline and ports. Sign-off's help does not say that its ``pins`` item covers
+the supply pins, so ``check-supply-pins`` compares them, and ``check-lef``
+compares the abstracts. ``check-supply-pins`` was seen to fail on a copy of release 1.1's
+DEF with one VDD pin taken away and on one with a VSS pin lifted to TopMetal2
+(``tests/cases/supply_pins.py``), and ``check-lef`` on a copy of release 1.1's
+LEF with the ``clk`` pin moved by 1 um (run checks-bad-2).
 
 ``check-density`` was seen to fail on the GDS without its front-end fill
 (AFil.g at 31.92%, run density-bad-1), and ``layout-check`` on the old
@@ -363,7 +403,9 @@ Hand-off views
 --------------
 
 ``make check-views`` compares the views of ``make views`` with the final
-database and the port budgets. It fails on a miss, on a missing file and on a
+database and the port budgets, and ``make check-lef`` compares the abstract
+with release 1.1's (size, class, origin, and every pin's direction, use and
+shapes; antenna figures and obstructions are only counted). It fails on a miss, on a missing file and on a
 line or value it cannot parse, and it was seen to fail on copies of the views
 made by ``tests/cases/views_faults.py`` (run views-bad-1).
 
@@ -428,8 +470,74 @@ edge, the closures at the mean would fall by up to 0.061 ns (TAP hold at the
 slow corner, 0.555 to 0.494 ns, and ingress hold at the fast corner, 0.170 to
 0.159 ns) and every one would stay positive (run tck-1).
 
-Worst closure in ns at the mean arrival, and by the tree arcs in parentheses
-(run views-1):
+From release 2.0 the views measure L in a session of their own
+(``flow/views_arrival.tcl``) that reads only the timing model's constraints,
+with no driving cell, so L counts from an ideal edge at the pin as the tree
+arcs do. The check now notes that ``tck``'s L lies 0.001 to 0.008 ns under the
+falling-edge tree arcs of ``tdo`` and ``tdo_en``, because the mean is taken
+over the 60 rising-edge registers as well, whose tree arcs hold it
+(0.392 to 0.403 ns at the slow corner, for a mean of 0.398 ns). Worst closures
+of release 2.0 in ns at the mean arrival, and by the tree arcs in
+parentheses (run release-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, check
+     - Slow
+     - Typical
+     - Fast
+   * - Ingress inputs, setup
+     - 2.264 (2.117)
+     - 4.001 (3.887)
+     - 4.979 (4.893)
+   * - Ingress inputs, hold
+     - 0.507 (0.108)
+     - 0.307 (0.064)
+     - 0.173 (0.008)
+   * - ``in_ready``, latest
+     - 4.768 (4.377)
+     - 5.591 (5.353)
+     - 6.019 (5.859)
+   * - ``in_ready``, earliest
+     - 1.875 (1.736)
+     - 1.057 (0.949)
+     - 0.633 (0.552)
+   * - ``out_ready``, setup
+     - 3.071 (2.924)
+     - 4.293 (4.179)
+     - 4.986 (4.900)
+   * - ``out_ready``, hold
+     - 0.943 (0.544)
+     - 0.524 (0.280)
+     - 0.287 (0.122)
+   * - Egress outputs, latest
+     - 3.226 (2.834)
+     - 4.420 (4.183)
+     - 5.120 (4.960)
+   * - Egress outputs, earliest
+     - 0.565 (0.426)
+     - 0.342 (0.234)
+     - 0.198 (0.117)
+   * - TAP inputs, setup
+     - 47.158 (47.146)
+     - 48.119 (48.110)
+     - 48.672 (48.665)
+   * - TAP inputs, hold
+     - 0.745 (0.732)
+     - 0.425 (0.413)
+     - 0.254 (0.243)
+   * - ``tdo``, ``tdo_en``, latest
+     - 48.676 (48.683)
+     - 49.057 (49.063)
+     - 49.276 (49.276)
+   * - ``tdo``, ``tdo_en``, earliest
+     - 0.722 (0.704)
+     - 0.422 (0.408)
+     - 0.257 (0.248)
+
+Release 1.1's worst closures in ns at the mean arrival, and by the tree arcs in
+parentheses (run views-1, whose views release 1.1 kept):
 
 .. list-table::
    :header-rows: 1
