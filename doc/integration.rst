@@ -10,6 +10,116 @@ from ``make views`` of the same run.
 Revisions
 ---------
 
+Release 2.0 is a new layout of changed RTL, a new mask set. It draws
+20.867 mW on the full-load workload against release 1.1's 26.075 mW, and
+keeps release 1.1's outline, signal pins, supply pins, port budgets and
+function, cycle for cycle, so the chip drops it in where release 1.1 stood
+without a change of its own. The RTL gates the registers that release 1.1
+clocked in every cycle but loaded in few (the implementation notes' power
+plan): the read-data capture of every memory interface, the accumulator's
+read pipeline, the MBIST collar registers, the channels' read-data return and
+the parser's held beat and carrier, behind 35 new clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - IDCODE
+     - ``0x20640001`` (version 2)
+     - ``0x30640001`` (version 3)
+   * - Power, full-load workload, typical corner
+     - 26.075 mW (run power-1)
+     - 20.867 mW (release-5)
+   * - LEF
+     - 
+     - Size, class and every pin's direction, use and shapes equal to release
+       1.1's (``check-lef``, release-5). Antenna figures and obstructions follow
+       the new layout.
+   * - Supply pins
+     - 
+     - The same six TopMetal1 pins per rail (``check-supply-pins``, release-5)
+   * - Liberty views
+     - 
+     - The same pins and arcs; the values move with the new placement (table
+       below)
+   * - Netlist and GDS
+     - 
+     - New; scan patterns must be generated again
+   * - Scan chains
+     - 16 chains of 340 or 341 flops on ``clk``, chain 16 of 62 on ``tck``
+     - 16 chains of 340 or 341 flops on ``clk`` (5,451 flops, new members and order), chain 16 of 62 on ``tck``
+   * - Spare cells
+     - 103 groups (102 whole)
+     - 116 groups, all whole, none used (new map)
+
+Software tells the revisions apart by IDCODE alone: version 1 (``0x10640001``)
+is release 1.0, version 2 (``0x20640001``) release 1.1 and version 3
+(``0x30640001``) release 2.0, each with part number ``0x0640`` and
+manufacturer field 0. Releases 1.1 and 2.0 behave alike at every port, so
+the host rule for release 1.0 parts below is the only difference that
+software must know.
+
+The Liberty views of release 2.0 have the same pins and arcs as release
+1.1's, and their values move with the new placement
+(``scripts/compare_liberty.py`` on the two views of each corner, the value at
+the smallest slew and load). The port budgets still close on every arc at
+every corner (``check-views``, release-5); the closures at the slow corner are
+given beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Change, slow
+     - Change, typical
+     - Change, fast
+     - Least closure, slow, 1.1 and 2.0
+   * - ``clk`` to ``out_data`` (32 arcs)
+     - -0.93 to +2.08 ns
+     - -0.54 to +1.18 ns
+     - -0.32 to +0.66 ns
+     - egress latest 3.90 and 3.23 ns
+   * - ``clk`` to ``out_valid``, ``out_start``, ``out_carrier``
+     - -0.70 to +0.51 ns
+     - -0.35 to +0.32 ns
+     - -0.22 to +0.18 ns
+     - (with ``out_data``)
+   * - ``out_ready`` setup
+     - -1.90 to -1.10 ns
+     - -1.20 to -0.71 ns
+     - -0.79 to -0.52 ns
+     - egress setup 1.87 and 3.07 ns
+   * - ``in_*`` setup
+     - -0.95 to +0.74 ns
+     - -0.53 to +0.43 ns
+     - -0.26 to +0.30 ns
+     - ingress setup 1.74 and 2.26 ns
+   * - ``in_*`` hold
+     - -0.38 to +0.42 ns
+     - -0.25 to +0.20 ns
+     - -0.15 to +0.12 ns
+     - ingress hold (fast) 0.170 and 0.173 ns
+   * - ``clk`` to ``in_ready``
+     - +0.53 ns
+     - +0.29 ns
+     - +0.17 ns
+     - (with ``out_data``)
+   * - ``tck`` to ``tdo``, ``tdo_en``
+     - +0.11 to +0.33 ns
+     - +0.06 to +0.19 ns
+     - +0.04 to +0.11 ns
+     - TAP output earliest (fast) 0.167 and 0.257 ns
+   * - ``clk`` and ``tck`` clock tree paths
+     - -0.03 to -0.01 ns
+     - -0.03 to +0.02 ns
+     - -0.02 to +0.02 ns
+     - 
+
+The egress data registers of release 2.0 stand beside the FIFO rather than
+beside their pins, so their arcs carry up to 1.5 mm of wire and two buffers.
+
 Release 1.1 is a metal-only change of release 1.0. It corrects the MBIST
 result after a request that was lowered and raised while ``rst_n`` was low,
 and raises the IDCODE version. Every mask below Metal1, the front-end fill,
@@ -102,7 +212,8 @@ Views
    * - ``popa_rcr_slow_arrival.txt``, ``popa_rcr_typ_arrival.txt``,
        ``popa_rcr_fast_arrival.txt``
      - Mean arrival (ns) of ``clk`` and ``tck`` at the block's registers,
-       from which the port budgets count
+       from which the port budgets count, read at an ideal edge on the clock
+       pin
    * - ``popa_rcr.v``
      - Final netlist with scan, supply pins and decap cells (no fill cells)
    * - ``popa_rcr_slow.spef``, ``popa_rcr_typ.spef``, ``popa_rcr_fast.spef``
@@ -117,7 +228,9 @@ Views
 ``make check-views`` holds the LEF to the database (size, and every pin in
 name, direction, layer and shape) and the Liberty views to the port budgets:
 with the mean arrivals above, every ingress, egress and TAP arc closes within
-the period at each corner (runs views-1 and release-3). The netlist simulations of the
+the period at each corner (runs views-1, release-3 and release-5). ``make
+check-lef`` holds the abstract's size, class, origin and pins to release
+1.1's abstract, which ``make base-1.1`` rebuilds with its views. The netlist simulations of the
 sign-off (scan shift, reset, parallel MBIST and the run-tag cases) run on
 ``popa_rcr.v`` as it is handed over.
 
@@ -185,14 +298,19 @@ up to the pins.
      - Left to the chip at 1.25 times the power
      - Run
    * - Workload (every carrier active, combining repeats)
-     - 26.1 mW
-     - 0.48% worst rail (0.60% at 1.25 times)
-     - 1.40%
-     - release-3
+     - 20.867 mW
+     - 0.40% worst rail (0.51% at 1.25 times)
+     - 1.49%
+     - release-5
    * - Parallel MBIST of all 13 macros (test only)
-     - 163 mW
+     - 162.5 mW
      - 1.48% / 1.52% (1.85% / 1.90% at 1.25 times)
      - 0.10% at 1.25 times, 0.48% at the run's own power
+     - release-5
+   * - Release 1.1: workload, parallel MBIST
+     - 26.1 mW, 163 mW
+     - 0.48%; 1.48% / 1.52%
+     - 
      - release-3
 
 The parallel MBIST run is a test mode with every macro active. Its own drop
@@ -213,9 +331,10 @@ Clocks
 asynchronous to ``clk``) on the south edge. The port budgets below count from
 the mean arrival of each clock at the block's port registers, so the chip's
 tree must clock the block's neighbours at that arrival. ``make views`` writes
-these figures beside the Liberty views (runs views-1 and release-3; release
-1.1's arrival files equal release 1.0's, since the change leaves the clock
-trees as they were).
+these figures beside the Liberty views. From release 2.0 they are read at an
+ideal edge on the clock pin, with no driving cell, as the Liberty's tree arcs
+are; release 1.1's files carried the constraints' ``sg13g2_buf_8`` driver as
+well (run tck-1).
 
 .. list-table::
    :header-rows: 1
@@ -224,18 +343,27 @@ trees as they were).
      - Slow (1.08 V, 125 C)
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
-   * - ``clk``, mean arrival at the port registers
+   * - ``clk``, mean arrival at the port registers, release 2.0
+     - 2.665 ns
+     - 1.691 ns
+     - 1.155 ns
+   * - ``tck``, mean arrival at the TAP registers, release 2.0
+     - 0.398 ns
+     - 0.259 ns
+     - 0.182 ns
+   * - ``clk``, release 1.1 (with the driving cell)
      - 2.685 ns
      - 1.702 ns
      - 1.161 ns
-   * - ``tck``, mean arrival at the TAP registers
+   * - ``tck``, release 1.1 (with the driving cell)
      - 0.505 ns
      - 0.317 ns
      - 0.210 ns
 
 Over every flop and SRAM clock pin, the ``clk`` insertion at the slow corner
-is 2.37 to 2.82 ns (skew 0.45 ns) and ``tck``'s 0.49 to 0.53 ns
-(``check-clock``, release-3), within the 3.0 ns and 0.6 ns of the specification.
+is 2.28 to 2.84 ns (skew 0.56 ns) and ``tck``'s 0.48 to 0.52 ns
+(``check-clock``, release-5), within the 3.0 ns and 0.6 ns of the specification.
+Release 1.1 had 2.37 to 2.82 ns (skew 0.45 ns).
 
 Port timing
 -----------
@@ -314,9 +442,10 @@ notes give every bit.
      - BYPASS
      - 1
 
-IDCODE reads ``0x20640001`` in release 1.1 (version 2, part number ``0x0640``,
-manufacturer field 0) and ``0x10640001`` in release 1.0 (version 1), so
-software can tell the two apart. The value is fixed in the layout. The block's
+IDCODE reads ``0x30640001`` in release 2.0 (version 3, part number
+``0x0640``, manufacturer field 0), ``0x20640001`` in release 1.1 (version 2)
+and ``0x10640001`` in release 1.0 (version 1), so software can tell the three
+apart. The value is fixed in the layout. The block's
 TAP identifies the block, not the chip.
 The chip puts its own TAP, with its own JEDEC IDCODE, at the device's JTAG
 pins and reaches the block's TAP behind it, in series on its TDI-TDO path or
@@ -346,11 +475,21 @@ Scan
 ----
 
 Scan uses 17 chains: ``scan_in[i]`` to ``scan_out[i]`` with 340 or 341 flops
-for ``i`` = 0 to 15 on ``clk``, and chain 16 of 62 flops on ``tck``, whose
-first two flops (``tdo`` and ``tdo_en``) take the falling edge. The tester
+for ``i`` = 0 to 15 on ``clk`` (5,451 flops in release 2.0, 5,449 in release
+1.1), and chain 16 of 62 flops on ``tck``, whose first two flops (``tdo`` and
+``tdo_en``) take the falling edge. The tester
 holds ``scan_mode`` high for the whole test, which disables every memory and
 passes both resets straight from their pins. ``rst_n`` and ``trst_n`` are held
 high while the chains shift. Both clocks run at 20 MHz.
+
+Release 2.0 is a new netlist with two more flops (one in each bank
+channel), 35 more clock gates and new chains: their members, order and split
+between 340 and 341 flops follow the new placement, and the netlist names
+them. The chip's test program must generate its scan patterns again from the
+2.0 netlist (``popa_rcr.v`` of the views). The new clock gates take
+``scan_en`` as their test enable, so every gated register shifts with the
+rest. No pattern set is delivered with the block, and none was generated
+here.
 
 Release 1.1 adds no flop and leaves the 17 chains, their order and their
 lengths as they were. Two of its changes reach the test program: the four
@@ -369,27 +508,20 @@ whole period around each change of ``scan_en``.
 Spare cells
 -----------
 
-Spare cells stand in 103 groups of nine cells: a two-input NAND and NOR, two
-inverters, a two-input multiplexer, a flop with reset (``sg13g2_dfrbpq_1``), a
-buffer and the group's own tie-high and tie-low cells, which tie every input.
-No spare drives a load and none is on a scan chain. Release 1.1 uses none of
-them: its change is made by moving pins of the logic's own cells and tie
-cells.
-
-102 groups are whole. Group 3 is split, so it never counts as whole: its
-NAND, NOR, inverters and tie cells stand at x 55.2 to 74.9 um, y 831.6 um,
-above the table SRAM, and its multiplexer, flop and buffer at x 369.1 to
-382.1 um, y 521.6 to 536.8 um, 314 um away. Every row site lies within
-140.8 um of a whole group (the limit is 150 um, sites sampled every 2 um,
-``check-spares``, release-3). Group 3 never served a site of that figure, so
-it is the same with or without it.
+Spare cells stand in 116 groups of nine cells in release 2.0 (103 in release
+1.1): a two-input NAND and NOR, two inverters, a two-input multiplexer, a
+flop with reset (``sg13g2_dfrbpq_1``), a buffer and the group's own tie-high
+and tie-low cells, which tie every input. No spare drives a load and none is
+on a scan chain. The map is new with the new layout. All 116 groups are
+whole and none is used, and every row site lies within 131.3 um of a whole
+group (the limit is 150 um, sites sampled every 2 um, ``check-spares``,
+release-5; 140.8 um in release 1.1). The grid is laid out for a reach of 135 um,
+so that a group that gives a cell leaves its sites within reach of its
+neighbours.
 
 A change that connects spares names them in ``SPARE_USED`` for
 ``check-spares`` and ``make views``. A group that gives a cell is no longer
-whole, and the reach is then measured without it. Group 12, in the north-west
-corner, serves the farthest site with 9.2 um to spare: without it, 1,711 sites
-lie beyond 150 um (up to 234.8 um). Group 40 is one that can give a cell
-without a miss on reach.
+whole, and the reach is then measured without it.
 
 ``popa_rcr_spares.txt`` gives one line for each spare: group, instance, cell,
 location (um), orientation and state.
@@ -412,7 +544,8 @@ location (um), orientation and state.
 Decap
 -----
 
-Decap cells (``sg13g2_decap_4``, 30,171 cells, 13.3% of the free row area)
-fill the rows before detailed routing. The lowest of the 14,548 windows of
-100 x 100 um (at 10 um steps) that hold logic has 4.50% of its row area in
-decap, against at least 4% (``check-decap``, release-3).
+Decap cells (``sg13g2_decap_4``, 32,437 cells, 14.3% of the free row area in
+release 2.0) are placed before the clock tree and topped up after the global
+route. The lowest of the 14,548 windows of 100 x 100 um (at 10 um steps) that
+hold logic has 6.55% of its row area in decap, against at least 4%
+(``check-decap``, release-5; 4.50% in release 1.1).
