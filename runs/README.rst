@@ -398,6 +398,26 @@ something follows the table.
      - 0
      - 924,221
      - `release 2.0 layouts <layout-2.rst>`_
+   * - release-4
+     - make signoff of release 2.0, new clone of 4c0b8ca (layout identical to
+       full-11)
+     - sign-off +0.638
+     - 0
+     - sign-off +0.058
+     - none short
+     - 0
+     - 924,221
+     - `release-4 and release-5 <release-4.rst>`_
+   * - release-5
+     - make signoff of release 2.0, new clone of a8a9963 (layout identical to
+       full-11)
+     - sign-off +0.638
+     - 0
+     - sign-off +0.058
+     - none short
+     - 0
+     - 924,221
+     - `release-4 and release-5 <release-4.rst>`_
 
 Sign-off runs (whole runs of the sign-off command on a layout's final DEF and
 GDS, unless the layout column names ``--only``):
@@ -476,6 +496,22 @@ GDS, unless the layout column names ``--only``):
      - full-4 FAIL on electrical (5 pins); full-6, full-7 and full-11 passed
        all 16 (20.920, 20.907 and 20.867 mW)
      - `release 2.0 layouts <layout-2.rst>`_
+   * - drc-extra-2
+     - full-11's GDS, the kit's extra rules (``--only drc``)
+     - PASS: 862 rules, no marker
+     - `drc-extra-1 and drc-extra-2 <drc-extra.rst>`_
+   * - release-4
+     - release-4
+     - FAIL: goals (the met power goal still on the pending list); 29 passed
+     - `release-4 and release-5 <release-4.rst>`_
+   * - release-5
+     - release-5
+     - PASS: 30 passed, none open (release 2.0)
+     - `release-4 and release-5 <release-4.rst>`_
+   * - release-5 ``--release``
+     - release-5
+     - PASS: 31 passed, nothing open (release 2.0)
+     - `release-4 and release-5 <release-4.rst>`_
 
 Own-check runs on the final layout, outside the sign-off command:
 
@@ -532,3 +568,7 @@ Own-check runs on the final layout, outside the sign-off command:
      - ``check-supply-pins``, ``check-lef``, the pin list and the Liberty
        comparison failed on each and passed on the good files
      - `checks-bad-2 <checks-2.rst>`_
+   * - release-4 and release-5 checks
+     - release-4, release-5
+     - every own check, ``check-views``, ``check-lef`` and 20 netlist simulations passed
+     - `release-4 and release-5 <release-4.rst>`_

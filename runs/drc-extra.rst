@@ -1,5 +1,5 @@
-drc-extra-1: the kit's extra DRC rules on the release 1.1 GDS
-=============================================================
+drc-extra-1 and drc-extra-2: the kit's extra DRC rules on the release GDS
+=========================================================================
 
 Every earlier sign-off left the kit's extra DRC rules out (``[decks]
 extra_rules = false``), as the sign-off does for a release of over 10,000
@@ -25,3 +25,25 @@ The deck ran 862 rules and left no marker (``drc_violations`` 0), so there is
 nothing to mend on metal and nothing to list for the base layers. The SRAMs
 are the kit's and were not checked inside, and density is judged by the own
 density check, as in every sign-off of the block.
+
+drc-extra-2: the kit's extra DRC rules on the release 2.0 GDS
+-------------------------------------------------------------
+
+drc-extra-2 ran the same configuration, pointed at the new layout's files, on
+the GDS of run full-11 (sha256 ``b9ab888649132c569c74c697f1b66d2ea6e8e4a048fdedf323df702282c0f832``),
+in the second clone::
+
+    signoff run signoff/popa_rcr.extra_rules.toml --only drc --out build/signoff/drc-extra-2
+
+release-4's final DEF is identical to full-11's (sha256 ``a001c13a...``), and
+its GDS has the same records as full-11's but for the time stamps of the
+library and its cells (16,875,230 records compared), so this run stands for
+release 2.0's layout. It took 36 minutes::
+
+    PASS  drc          3 of 3 items passed, 2141 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_2048x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+862 rules ran and left no marker (``drc_violations`` 0). The SRAMs are the
+kit's and were not checked inside, and density is judged by the own density
+check.
