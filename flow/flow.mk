@@ -5,7 +5,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 # the copied netlist is never made again within one call, or every stage would run anew
 LAYOUT_KEEP_NETLIST = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: base-1.0 base-1.1 layout-synth layout-floorplan layout-global-place layout-place layout-cts layout-route layout-final \
+.PHONY: base-1.0 base-1.1 base-2.0 layout-synth layout-floorplan layout-global-place layout-place layout-cts layout-route layout-final \
   layout-eco layout-fill layout-picture layout-final-check layout-check layout-clean views
 
 # release 1.0, rebuilt from its own commit, is the start of the metal-only change of release 1.1
@@ -41,6 +41,22 @@ base-1.1:
 	  $(MAKE) --no-print-directory -C $(REVISION_DIR) synth layout-revision > $(REVISION_DIR)/build.log 2>&1 && \
 	  touch $(REVISION_DIR)/.built; } || { tail -30 $(REVISION_DIR)/build.log; exit 1; }
 	cd $(REVISION_RESULTS) && sha256sum -c $(abspath $(REVISION_CHECKSUM))
+
+# release 2.0, rebuilt from its own commit. At this commit popa_rcr's flow inputs are release 2.0's, and
+# its synthesized netlist is proved equal to this one's.
+RELEASE_2_0 = a8a9963276a901ddab9e25b900dc1d702770f9bb
+RELEASE_2_0_DIR = $(abspath build/base-2.0)
+RELEASE_2_0_RESULTS = $(RELEASE_2_0_DIR)/build/flow_b/results/ihp-sg13g2/popa_rcr/base
+RELEASE_2_0_CHECKSUM = runs/base-2.0.sha256
+base-2.0:
+	@git cat-file -e $(RELEASE_2_0)^{commit} 2>/dev/null || \
+	  { echo "base-2.0: release 2.0 (commit $(RELEASE_2_0)) is not in this checkout's history"; exit 1; }
+	if [ "$$(cat $(RELEASE_2_0_DIR)/.exported 2>/dev/null)" != "$(RELEASE_2_0)" ]; then \
+	  rm -rf $(RELEASE_2_0_DIR) && mkdir -p $(RELEASE_2_0_DIR) && git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_DIR) && \
+	  echo $(RELEASE_2_0) > $(RELEASE_2_0_DIR)/.exported; fi
+	[ -f $(RELEASE_2_0_DIR)/.built ] || { $(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR) synth layout-eco > $(RELEASE_2_0_DIR)/build.log 2>&1 && \
+	  touch $(RELEASE_2_0_DIR)/.built; } || { tail -30 $(RELEASE_2_0_DIR)/build.log; exit 1; }
+	cd $(RELEASE_2_0_RESULTS) && sha256sum -c $(abspath $(RELEASE_2_0_CHECKSUM))
 
 # the layout that is handed over, from which the views and the own checks are made
 FINAL_RESULTS = $(FLOW_RESULTS)
