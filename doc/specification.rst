@@ -9,12 +9,14 @@ error from slot to slot, derotates and equalizes the twelve data symbols, and
 sums the data REs of up to four consecutive repeats in SRAM. On the last repeat
 the combined tile goes to the IDFT and demapper.
 
-The block is one flat macro in IHP SG13G2 at 85 MHz with twelve 2048x64
-soft-symbol banks and one 1024x64 carrier table. It serves 640 carriers, 16
-beams of 40 carriers each, with two lanes (``LANES`` = 2). The ports and
-registers, with the outcome of every case where requests meet, are in the
-Interface specification. The floorplan, clocking and power grid are derived in
-the Implementation plan.
+The design is built in two configurations of the same units: ``popa_rcr``,
+the 640-carrier block of release 2.0, and the one-lane derivative
+``popa_rcr_460``. Each is one flat macro in IHP SG13G2 at 85 MHz with pairs of
+2048x64 soft-symbol banks and one carrier table. Their counts are given in
+section Configurations, and every other rule of this specification holds for
+both. The ports and registers, with the outcome of every case where requests
+meet, are in the Popa-RCR interface. The floorplan, clocking and power grid are
+derived in the Popa-RCR implementation plan.
 
 Units
 -----
@@ -51,20 +53,89 @@ Units
      - Bank schedule, read-modify-write of the running sums, egress credits,
        FIFO and output framing
    * - Bank interfaces
-     - ``bank_interface`` (x12), ``table_interface``
+     - ``bank_interface`` (one per bank), ``table_interface``
      - Clock gate, enable gating, read-data capture register and BIST collar
        of each macro
    * - MBIST controller
      - ``mbist_controller``
-     - March C- on all 13 macros in parallel
+     - March C- on every macro in parallel
    * - TAP
      - ``tap_controller``
-     - IEEE 1149.1 state machine, IR, BYPASS, IDCODE (``0x30640001``), MBIST
-       and STATUS
+     - IEEE 1149.1 state machine, IR, BYPASS, IDCODE, MBIST and STATUS
    * - Wrappers
      - ``clock_gate``, ``reset_sync``, ``sync_2ff``, ``sram_bank``,
        ``sram_table``
      - Kit clock gate, reset and level synchronizers, SRAM macros
+
+Configurations
+--------------
+
+``popa_rcr_460`` is a top of its own with ``popa_rcr``'s ports, which
+instantiates ``popa_rcr`` as ``u_core`` with the derivative's configuration.
+The units take the configuration as parameters whose defaults are
+``popa_rcr``'s, and no unit is copied. Release 2.0 of ``popa_rcr`` is signed
+off and does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``popa_rcr``
+     - ``popa_rcr_460``
+   * - Lanes (``LANES``)
+     - 2
+     - 1
+   * - Carriers served
+     - 0 to 639 (16 beams of 40)
+     - 0 to 459
+   * - Carriers discarded with ``bad_carrier``
+     - 640 to 1023
+     - 460 to 1023
+   * - Soft-symbol banks, RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - 12, in 6 pairs
+     - 10, in 5 pairs
+   * - Pairs served by channel 1 and channel 2
+     - 0 to 2, and 3 to 5
+     - 0 and 1, and 2 to 4
+   * - Pair ``p`` and slot ``s`` of carrier ``c``
+     - ``c mod 6``, ``c div 6``
+     - ``c mod 5``, ``c div 5`` (0 to 91)
+   * - Highest bank address in use
+     - 1,925
+     - 1,655
+   * - Carrier table
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist, 1,024 words
+     - RM_IHPSG13_1P_512x64_c2_bm_bist, 512 words
+   * - Table clear, after a core reset and after an MBIST run
+     - 1,024 cycles
+     - 512 cycles
+   * - Macros in the parallel MBIST run
+     - 13
+     - 11
+   * - Tile period back to back, limit
+     - 100 cycles
+     - 184 cycles
+   * - Pilot-to-data gap, limit
+     - 16 cycles
+     - 16 cycles
+   * - IDCODE
+     - ``0x30640001`` (version 3, part number 0x0640)
+     - ``0x10460001`` (version 1, part number 0x0460)
+   * - Power on the full-load workload, func, typical corner, limit
+     - 22.0 mW
+     - 19.0 mW
+   * - Cells at synthesis, limit
+     - 96,000 (1.5 times 64,000)
+     - 126,000 (1.5 times 84,000)
+   * - Outline
+     - 3,399.36 x 2,460.78 um
+     - About 2.93 x 2.46 mm from the bank grid, fixed at the derivative's RTL
+       freeze
+
+The full-load workload of each configuration configures every carrier that it
+serves at R = 4 and sends their tiles back to back for four frames of 85,000
+cycles, so every tile after the first frame is a combining repeat. The reasons
+for the derivative's figures are given in section Derivative popa_rcr_460.
 
 Tile format
 -----------
@@ -123,7 +194,8 @@ Every beat offered while ``in_ready`` is high is accepted, malformed or not.
    * - ``in_start`` with ``in_type`` 2 or 3
      - The beat and the beats without ``in_start`` that follow it are discarded
      - ``bad_type``
-   * - ``in_start`` with a carrier from 640 to 1023 (tile or configuration)
+   * - ``in_start`` with a carrier at or above the configured carrier count
+       (tile or configuration)
      - The packet is discarded, with its following beats
      - ``bad_carrier``
    * - ``in_start`` before beat 84 of a tile (a cut tile)
@@ -147,8 +219,8 @@ flag, not ``extra_beat``. A beat with ``in_start`` in the place of beat 83
 cuts the tile. Between packets every beat, of whatever kind, waits for the
 same credit, hold and table conditions as the first beat of a tile.
 
-The zero REs of a cut tile enter the pipeline at one beat per cycle under the
-same gap and credit rules as received beats, so the closed tile is combined as
+The zero REs of a cut tile enter the pipeline at the pace of received beats
+and under the same gap and credit rules, so the closed tile is combined as
 if its missing REs had been received as zeros. A cutting configuration packet
 is therefore written after the closed tile's own write-back, and a repeat count
 that it sets is never overwritten by an older word.
@@ -188,9 +260,9 @@ The table holds one 64-bit word per carrier at the carrier's address.
      - 0
 
 One unit of ``f`` is 0.0534 Hz, and the range of the phase detector is ±1 kHz.
-After ``rst_n`` the table control writes zeros to all 1,024 words, one a cycle,
-while ``in_ready`` stays low. It reads the word at tile start, and in the gap
-it writes back the new phase, the new frequency and the next repeat index
+After ``rst_n`` the table control writes zeros to every word of the table,
+one a cycle, while ``in_ready`` stays low. It reads the word at tile start,
+and in the gap it writes back the new phase, the new frequency and the next repeat index
 (``i + 1``, or 0 after the last repeat). The NCO phase is maintained as defined
 here, and no output of the block depends on it.
 
@@ -203,9 +275,9 @@ word ``w`` (0 to 35). RE ``j`` of the word takes bits ``16j+15:16j``, with I
 in the low byte. RE 0 and 1 are the even and odd RE of the first beat, RE 2 and
 3 those of the second.
 
-Carrier ``c`` uses bank pair ``p = c mod 6`` and slot ``s = c div 6``. Word
-``w`` is at address ``18s + (w div 2)`` of bank ``2p + (w mod 2)``. The highest
-address in use is 1,925.
+With ``P`` pairs in the configuration, carrier ``c`` uses bank pair
+``p = c mod P`` and slot ``s = c div P``. Word ``w`` is at address
+``18s + (w div 2)`` of bank ``2p + (w mod 2)``.
 
 A free-running one-bit slot counter toggles every cycle from reset. A macro is
 read only in cycles where the counter is 0 (even slots) and written only where
@@ -365,8 +437,9 @@ Pilot-to-data gap
 -----------------
 
 The gap is counted from the cycle in which beat 11 is accepted (cycle 0) to the
-first cycle in which ``in_ready`` is high for beat 12. It is exactly 14 cycles,
-whatever the source and the egress do, and the limit is 16. The steps are:
+first cycle in which ``in_ready`` is high for beat 12. The pilots arrive two
+REs a beat in both configurations, so the gap is exactly 14 cycles in both,
+whatever the source and the egress do. The steps are:
 
 .. list-table::
    :header-rows: 1
@@ -396,20 +469,26 @@ whatever the source and the egress do, and the limit is 16. The steps are:
    * - 14
      - ``in_ready`` high, first data beat accepted
    * - 15 to 19
-     - Lane stages: ``x·conj(h)`` at 15, rotation by ``(c0, s0)`` at 16,
-       ``v·G`` at 18, rounding and saturation at 19
+     - Lane stages of the first RE: ``x·conj(h)`` at 15, rotation by
+       ``(c0, s0)`` at 16, ``v·G`` at 18, rounding and saturation at 19
 
 ``SINCOS`` of the later symbols follows at one result every four cycles into a
-table of twelve rotations, ahead of the six cycles of each symbol. ``SINCOS(θ)``
-of a tile runs in the cycles after its table word arrives, during its pilots.
+table of twelve rotations, ahead of each symbol's data beats (six cycles with
+two lanes, twelve with one). ``SINCOS(θ)`` of a tile runs in the cycles after its table word arrives, during its pilots.
 
 Throughput
 ----------
 
 With ``in_valid`` and ``out_ready`` held high a tile takes 12 pilot beats, the
-gap of 14 cycles and 72 data beats, so the next tile's first beat is accepted
-97 cycles after the first. 640 carriers take 62,080 of the 85,000 cycles of a
-1 ms frame, or 73%. With one lane a data beat takes two cycles and a tile 168.
+gap of 14 cycles and 72 data beats. With two lanes a data beat is accepted in
+every cycle, so the next tile's first beat is accepted 97 cycles after the
+first, and the 640 carriers of ``popa_rcr`` take 62,080 of the 85,000 cycles
+of a 1 ms frame (73%).
+
+With one lane the parser holds ``in_ready`` low in the cycle after every
+accepted data beat but beat 83, so the lane takes one RE a cycle, the even RE
+of a beat first. A tile then takes 168 cycles, and the 460 carriers of
+``popa_rcr_460`` take 77,280 cycles of a frame (91%).
 
 Egress
 ------
@@ -427,7 +506,8 @@ the FIFO's free words exceed the words in flight. Because no word of the new
 tile is in flight before its first data beat, this reserves that word's place
 at beat 0, and the first data beat can always be accepted at the end of the
 gap. ``in_ready`` can fall before a tile's first beat and on the first beat of
-any data word, never inside the gap.
+any data word, never inside the gap. With one lane it is also low in the cycle
+after each data beat, as given in section Throughput.
 
 Reset, clocks and modes
 -----------------------
@@ -438,7 +518,8 @@ The clocks ``clk`` and ``tck`` are asynchronous.
 released by ``u_reset_sync`` on the second rising edge of ``clk`` after it
 rises. Its minimum low time is 4 periods of ``clk`` with ``clk`` running. While
 it is low, ``in_ready`` and ``out_valid`` are low. After release the table is
-cleared in 1,024 cycles, and ``in_ready`` rises in the cycle after the clear.
+cleared at one word a cycle, and ``in_ready`` rises in the cycle after the
+clear.
 A core reset alone leaves the TAP, the MBIST request, the MBIST result and the
 run tag as they were. The synchronizers of the request and the tag in the
 ``clk`` domain have no reset, so the controller sees the request while
@@ -481,10 +562,12 @@ follow their pins.
 Memory BIST
 -----------
 
-The MBIST controller runs March C- on all 13 macros at once, through their BIST
-ports: ⇕(w0), ⇑(r0, w1), ⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0), ⇕(r0), one operation a
-cycle over addresses 0 to 2047. The table takes part only at addresses below
-1024. A run takes 20,480 cycles of operations plus the entry and exit cycles.
+The MBIST controller runs March C- on every macro of the configuration at
+once, through their BIST ports: ⇕(w0), ⇑(r0, w1), ⇑(r1, w0), ⇓(r0, w1),
+⇓(r1, w0), ⇕(r0), one operation a cycle over addresses 0 to 2047. The table
+takes part only at the addresses of its own words. A run takes 20,480 cycles of
+operations plus the entry and exit cycles in both configurations, because the
+banks set its length.
 Each macro's collar compares every read with the expected word and sets its
 sticky fail flag on a mismatch.
 
@@ -586,11 +669,67 @@ Bank request (accumulator through ``bank_channel`` to ``bank_interface``):
 ``access_valid``, ``access_write``, ``access_address[10:0]``,
 ``access_data[63:0]`` reach the macro pins in the cycle of the access, and
 ``read_data[63:0]`` is the capture register, valid two cycles later. The delay
-from the accumulator to each macro is the same for all twelve banks.
-``table_interface`` has the same port with a 10-bit address.
+from the accumulator to each macro is the same for every bank.
+``table_interface`` has the same port with an address of the table's width.
 
 MBIST to the rest: ``bist_hold`` (parser and table control stop at the next
 boundary), ``table_clear_request`` (one cycle), and the collar bus
 ``bist_select``, ``bist_active``, ``bist_write``, ``bist_address[10:0]``,
 ``bist_data``, ``bist_compare``, ``bist_expect``, ``bist_clear``; from the
-collars ``bist_fail[12:0]`` (banks 0 to 11, then the table).
+collars ``bist_fail``, one flag for each bank in bank order and then the
+table's. The TAP places bank ``b``'s flag at bit ``2 + b`` of its MBIST
+register and the table's at bit 14 in both configurations.
+
+Derivative popa_rcr_460
+-----------------------
+
+``popa_rcr_460`` serves a smaller payload with one lane. It saves the area and
+power of a lane and of two banks. A tile every 184 cycles at most lets its 460
+tiles fit in 84,640 of the 85,000 cycles of a frame. ``popa_rcr`` stays the
+640-carrier product.
+
+The derivative keeps every target of the requirements as it stands: the ports,
+their names and widths (``in_carrier`` stays 10 bits), the port budgets, the
+clocks, modes, uncertainties and corners, the clock insertion and skew limits,
+the drop limit, the tapeout checklist, full scan and clock gating, the pin
+sides and the supply taps. The read and write slot rule, the write-back before
+the next tile's first read, the table clear, the configuration packets, the
+outcomes of malformed input, the reset and MBIST behaviour and every STATUS
+flag are those of ``popa_rcr``, with the figures of section Configurations.
+
+Three requirements give figures of the 640-carrier block. They are replaced for
+the derivative as follows.
+
+Memories
+   The derivative has ten banks and a 512-word table. A carrier takes 36 words
+   in its bank pair, 18 addresses in each bank, so a pair of 2,048-word banks
+   holds 113 carriers. The 460 carriers need 16,560 words, which four pairs
+   (452 carriers) cannot hold, so five pairs are used, and carrier 459 takes
+   slot 91 of pair 4. The table needs 460 words, which
+   RM_IHPSG13_1P_512x64_c2_bm_bist holds, and all of its 512 words are cleared
+   after a core reset or an MBIST run with ``in_ready`` low.
+
+Memory BIST
+   The parallel run covers all 11 macros in one run, started from the TAP, and
+   is simulated on the final netlist as for ``popa_rcr``. The TAP's MBIST
+   register keeps ``popa_rcr``'s layout, so the flags of banks 10 and 11, which the derivative lacks, read 0.
+
+Outline
+   The banks keep ``popa_rcr``'s rotation and its grid of four bank columns
+   and three rows, and the middle row of columns 1 and 2 holds logic instead of
+   banks. Ten rotated banks in an outline of about 1.4:1 would either leave
+   those two slots empty in a grid as wide as ``popa_rcr``'s or stand in two
+   rows at about 2.5:1. The outline therefore follows the bank grid, at about
+   1.2:1 and with a placeable utilization below ``popa_rcr``'s, as derived in
+   the Popa-RCR implementation plan. Its figure is fixed at the derivative's
+   RTL freeze.
+
+The power limit of 19.0 mW lies above the estimate of about 17 mW that release
+2.0's power breakdown (run release-5) gives when it is scaled to one lane, ten
+banks and 460 carriers. Four frames of the workload take 3,999,760 ns, so the
+power window of at least 4,000,000 ns also holds the reset, the table clear and
+the configuration packets before them.
+
+The IDCODE's version field is 1, as in release 1.0 of ``popa_rcr``
+(``0x10640001``), so the two parts are told apart by all 32 bits, whose part
+number is 0x0460 for the derivative and 0x0640 for ``popa_rcr``.
