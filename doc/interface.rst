@@ -1,8 +1,10 @@
 Popa-RCR interface
 ==================
 
-This is what is seen at the ports and registers of ``popa_rcr``, fully enough
-to verify the block from. The arithmetic that gives the output REs, the tile
+This is what is seen at the ports and registers of ``popa_rcr`` and of its
+one-lane derivative ``popa_rcr_460``, fully enough to verify either block from.
+Both have the same ports and registers, and what differs between them is given
+in section Configurations. The arithmetic that gives the output REs, the tile
 format and the table word are in the Popa-RCR specification, sections Tile
 format, Carrier table and Arithmetic.
 
@@ -43,7 +45,7 @@ Ports
    * - ``in_carrier[9:0]``
      - in
      - ``clk``
-     - Carrier 0 to 639
+     - Carrier, below the configured carrier count
    * - ``in_data[47:0]``
      - in
      - ``clk``
@@ -109,6 +111,43 @@ Both streams are valid/ready. A source may raise and lower ``in_valid`` in any
 cycle and hold any data while it is low. ``out_valid`` and the beat it carries
 stay unchanged until the beat is taken.
 
+Configurations
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seen at the ports
+     - ``popa_rcr``
+     - ``popa_rcr_460``
+   * - Carriers whose tiles and configuration packets are processed
+     - 0 to 639
+     - 0 to 459
+   * - Carriers discarded with ``bad_carrier``, no bank or table word written
+     - 640 to 1023
+     - 460 to 1023
+   * - Data beats of a tile
+     - Accepted in consecutive cycles
+     - ``in_ready`` low in the cycle after every accepted data beat but beat 83
+   * - Table clear after ``rst_n`` and after an MBIST run, ``in_ready`` low
+     - 1,024 cycles
+     - 512 cycles
+   * - ``in_ready`` high after the rise of ``rst_n`` at the pin, in the cycle
+       after the last clear write
+     - About 1,028 cycles
+     - About 516 cycles
+
+The derivative has one lane, so it takes one data RE a cycle. Its pilot beats,
+its first data beat after the gap and its configuration packets are accepted as
+in ``popa_rcr``, and the data beats of a tile are accepted at most every other
+cycle. The tile period, the gap and their limits are given in the Popa-RCR
+specification, sections Configurations and Throughput. The minimum low time of
+``rst_n`` and ``trst_n`` (4 periods of ``clk``) does not depend on the table and
+is the same in both. The derivative's time to ``in_ready`` after reset is the
+specification's figure, from its reset rule, and has not yet been measured on
+the derivative's bench. Of the TAP registers only IDCODE and the bank flags of
+the MBIST register differ (section TAP registers).
+
 TAP registers
 -------------
 
@@ -139,11 +178,13 @@ selects IDCODE.
      - BYPASS (captures 0)
      - 1
 
-IDCODE reads ``0x30640001`` in release 2.0 (version 3, part number 0x0640,
-manufacturer field 0), ``0x20640001`` in release 1.1 (version 2) and
-``0x10640001`` in release 1.0 (version 1). The value
-is fixed in the delivered layout. The chip identifies itself with its own TAP
-and reaches this one behind it.
+IDCODE reads ``0x30640001`` in release 2.0 of ``popa_rcr`` (version 3, part
+number 0x0640, manufacturer field 0), ``0x20640001`` in release 1.1 (version 2)
+and ``0x10640001`` in release 1.0 (version 1). ``popa_rcr_460`` reads
+``0x10460001`` (version 1, part number 0x0460, manufacturer field 0). Its
+version field equals that of release 1.0, so the parts are told apart by all
+32 bits. The value is fixed in the delivered layout. The chip identifies itself
+with its own TAP and reaches this one behind it.
 
 MBIST register:
 
@@ -159,9 +200,13 @@ MBIST register:
    * - 1
      - Done, for the current run tag
      - ignored
-   * - 14:2
-     - Fail flags of banks 0 to 11 and the table, while bit 1 is captured
-       high, else 0
+   * - 13:2
+     - Fail flag of bank ``b`` at bit ``2 + b``, while bit 1 is captured high,
+       else 0. ``popa_rcr_460`` has no banks 10 and 11, and bits 12 and 13
+       read 0.
+     - ignored
+   * - 14
+     - Fail flag of the carrier table, while bit 1 is captured high, else 0
      - ignored
    * - 15
      - 0
