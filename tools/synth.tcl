@@ -1,20 +1,35 @@
 # usage: gatesyn tools/synth.tcl [SOURCE_LIST], from the repository root
-# Without a list the sources are those of design.json.
+# SYNTH_DESIGN_FILE names the design file (design.json by default), SYNTH_OUT the output folder
+# (build/synth) and SYNTH_THREADS the thread count (8). Without a list the sources are the design file's.
 
-set top popa_rcr
-set out build/synth
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design_file [setting SYNTH_DESIGN_FILE design.json]
+set out [setting SYNTH_OUT build/synth]
+set threads [setting SYNTH_THREADS 8]
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
-# sources
+# top, macros and sources of the design file
+set json [open $design_file]
+set text [read $json]
+close $json
+if {![regexp {^\s*\{\s*"top"\s*:\s*"(\w+)"} $text -> top]} {
+  error "synth.tcl: $design_file does not begin with its top"
+}
+if {![regexp {"macros"\s*:\s*\[([^\]]*)\]} $text -> macro_list]} {
+  error "synth.tcl: $design_file lists no macros"
+}
+set macros [regexp -all -inline {[^"\s,]+} $macro_list]
 if {[llength $argv]} {
   set list [open [lindex $argv 0]]
   set sources [regexp -all -inline {\S+} [read $list]]
   close $list
 } else {
-  set json [open design.json]
-  set text [read $json]
-  close $json
   regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> files
   set sources [regexp -all -inline {[^"\s,]+} $files]
 }
@@ -38,7 +53,7 @@ flow_source $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # cells barred as in the platform
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
-set_thread_count 8
+set_thread_count $threads
 
 # registers pair by name with the rtl, never inverted
 set_reset_inputs {rst_n trst_n}
