@@ -5,7 +5,9 @@ Popa-RCR is delivered as a hard macro for the baseband ASIC. It is dropped in
 as delivered: its views are written from the final, filled database and no
 step below asks the chip team to synthesize, place or route anything inside
 it. Figures name the run that measured them (see runs/), and the views come
-from ``make views`` of the same run.
+from ``make views`` of the same run. These notes describe ``popa_rcr``. The
+one-lane derivative ``popa_rcr_460`` is a second block, and section Derivative
+popa_rcr_460 gives what differs for it.
 
 Revisions
 ---------
@@ -189,6 +191,61 @@ synchronizers and no synchronizer's data input, and it uses no spare cell.
      - ``_038631_`` and ``_038633_``
      - ``_038633_`` and ``_038631_``
      - IDCODE bit 28 captures 0 and bit 29 captures 1
+
+Derivative popa_rcr_460
+-----------------------
+
+``popa_rcr_460`` is a second hard macro beside ``popa_rcr``, built by the same
+flow from the same units for a payload of up to 460 carriers with one lane.
+Its ports, port names and widths, port budgets, clocks, modes, TAP
+instructions and register layouts, pin sides and supply-tap scheme are those
+of ``popa_rcr``: six TopMetal1 pins per rail, three on the north edge and three
+on the south, and nothing on TopMetal2. The channelizer, the demapper and the
+chip's test program therefore see the same interfaces. The port budgets below
+and the drop share of section Supply apply to it unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``popa_rcr``, release 2.0
+     - ``popa_rcr_460``
+   * - Carriers
+     - 0 to 639, 640 to 1023 discarded with ``bad_carrier``
+     - 0 to 459, 460 to 1023 discarded with ``bad_carrier``
+   * - Ingress data beats
+     - One a cycle, tile period at most 100 cycles
+     - At most every other cycle, tile period at most 184 cycles
+   * - ``in_ready`` after ``rst_n`` rises at the pin
+     - About 1,028 cycles
+     - About 516 cycles (512-word table)
+   * - Parallel MBIST
+     - 13 macros
+     - 11 macros, bits 12 and 13 of the MBIST register read 0
+   * - IDCODE
+     - ``0x30640001``
+     - ``0x10460001``
+   * - Power on the full-load workload, limit
+     - 22.0 mW
+     - 19.0 mW
+
+The interface notes give the acceptance of data beats and the MBIST register
+bit by bit. The derivative's figures in this table are the specification's,
+and none has yet been measured on its bench or its layout.
+
+Software tells the parts apart by all 32 bits of IDCODE. Part number 0x0460
+is the derivative and 0x0640 the 640-carrier block. Version 1 of the
+derivative (``0x10460001``) is not release 1.0 of ``popa_rcr``
+(``0x10640001``), so software that decodes only the version field would take
+the derivative for release 1.0. The host rule for release 1.0 parts in section
+TAP and MBIST does not apply to the derivative, whose MBIST request and run
+tag behave as in release 2.0.
+
+Its outline follows its bank grid, about 2.93 x 2.46 mm, and is fixed at its
+RTL freeze. Its pin positions, abstract, timing models and clock arrivals,
+power, drop, clock insertion and skew, scan chains, spare cells and decap
+follow from its first layout and will be given here then. Until then nothing
+of the derivative has been signed off.
 
 Views
 -----
