@@ -7,25 +7,37 @@ include scripts/checks.mk
 include scripts/netsim.mk
 include scripts/power_estimate.mk
 
-SIGNOFF_CONFIG = signoff/popa_rcr.toml
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+ifeq ($(DESIGN),popa_rcr)
+FUNCTION_OUT = build/signoff/function
+EARLY_OUT = build/signoff/early
+else
+FUNCTION_OUT = build/signoff/$(DESIGN).function
+EARLY_OUT = build/signoff/$(DESIGN).early
+endif
 PLACED_DB = $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF = $(FLOW_RESULTS)/3_place.odb.def
-PLACED_NETLIST = build/ci/popa_rcr_placed.v
+CI_DIR = $(DESIGN_BUILD)/ci
+PLACED_NETLIST = $(CI_DIR)/$(DESIGN)_placed.v
 
-.PHONY: help lint model-check bench function placed-netlist placed-equivalence early ci signoff
+.PHONY: help lint model-check bench function placed-netlist placed-equivalence equivalence-2.0 early ci signoff
 
 help:
+	@echo "DESIGN=popa_rcr_460      any target below for the one-lane derivative (popa_rcr by default)"
 	@echo "make lint                RTL lint"
 	@echo "make model-check         reference model against the mathematics"
 	@echo "make bench               every testbench run in the simulator"
-	@echo "make synth               synthesized netlist (build/synth)"
+	@echo "make synth               synthesized netlist (build/synth, build/DESIGN/synth for another design)"
 	@echo "make equivalence         synthesized netlist proved equal to the RTL"
+	@echo "make equivalence-2.0     popa_rcr's synthesized netlist proved equal to release 2.0's"
 	@echo "make layout-place        floorplan, grid, scan and placement"
 	@echo "make layout-check        floorplan and scan targets on the placed design"
 	@echo "make early               early sign-off on the placed design"
 	@echo "make layout-eco          routed, repaired and filled GDS of the RTL as it stands"
 	@echo "make base-1.0            release 1.0's final layout and views, rebuilt from its commit"
 	@echo "make base-1.1            release 1.1's final layout, rebuilt from its commit"
+	@echo "make base-2.0            release 2.0's synthesized netlist and final layout, rebuilt from its commit"
 	@echo "make views               hand-off views in build/views"
 	@echo "make check-layout        own layout checks on the final database"
 	@echo "make check-views         hand-off views against the final database and the port budgets"
@@ -33,10 +45,11 @@ help:
 	@echo "make sim-netlist         scan, reset and MBIST simulations of the final netlist"
 	@echo "make ci                  the checks that run on every landing"
 	@echo "make signoff             everything from a clean checkout, then sign-off"
+	@echo "make signoff-460         the derivative's layout and views, its sign-off and its own checks"
 
 # rtl, with port lists of the kit cells
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module popa_rcr \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module $(DESIGN_TOP) \
 	  tests/lint/kit_ports.sv $(SYNTH_SOURCES)
 
 # reference model
@@ -46,7 +59,7 @@ model-check:
 
 # testbench runs in the simulator, as design.json lists them
 bench:
-	mkdir -p build/bench
+	mkdir -p $(BENCH_DIR)
 	$(SIM_BENCH)
 
 # the layout starts from the project's own netlist
@@ -54,33 +67,54 @@ layout-synth: synth
 
 # sign-off groups that need only the sources
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 
 # the placed netlist, with scan, proved against the synthesized one, which is proved against the rtl
 placed-netlist: layout-place
-	mkdir -p build/ci
-	cd build/ci && NETSIM_DB=$(PLACED_DB) NETSIM_NETLIST=$(abspath $(PLACED_NETLIST)) \
+	mkdir -p $(CI_DIR)
+	cd $(CI_DIR) && NETSIM_DB=$(PLACED_DB) NETSIM_NETLIST=$(abspath $(PLACED_NETLIST)) \
 	  $(NETSIM_LAYOUT) $(abspath scripts/write_netlist.tcl)
 
 placed-equivalence: placed-netlist
-	$(EQUIVALENCE_COMMAND) $(abspath $(PLACED_NETLIST)) build/ci/equivalence
+	$(EQUIVALENCE_COMMAND) $(abspath $(PLACED_NETLIST)) $(CI_DIR)/equivalence
 
 early: layout-place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 ci: lint model-check function synth layout-place layout-check placed-equivalence early
 
+# main's synthesized popa_rcr against release 2.0's, rebuilt from its commit
+RELEASE_2_0_NETLIST = $(RELEASE_2_0_DIR)/build/synth/popa_rcr.v
+equivalence-2.0:
+	@[ "$(DESIGN)" = popa_rcr ] || { echo "equivalence-2.0: release 2.0 is popa_rcr's, not $(DESIGN)'s"; exit 1; }
+	$(MAKE) --no-print-directory synth base-2.0
+	$(EQUIVALENCE_COMMAND) -r $(RELEASE_2_0_NETLIST) $(SYNTH_NETLIST) build/equivalence-2.0
+
 # from a clean checkout to the filled GDS, the hand-off views, sign-off and the own checks
-# Release 1.1 is rebuilt from its own commit, for the outline and pins that release 2.0 keeps.
+# Release 1.1 is rebuilt from its own commit, for the outline and pins that release 2.0 keeps, and
+# release 2.0 for the netlist that main's must equal.
 # The own checks also run after a failed sign-off, and the target fails if any failed.
 # The netlist simulations run on the netlist handed over in the views.
+# The derivative has no release to keep, so it skips both rebuilds, equivalence-2.0 and check-lef.
 SIGNOFF_ARGS ?=
-signoff: synth base-1.1 layout-eco views
+ifeq ($(DESIGN),popa_rcr)
+SIGNOFF_LOG = build/signoff.log
+SIGNOFF_BASES = base-1.1 base-2.0
+SIGNOFF_RELEASE_CHECKS = equivalence-2.0 check-lef
+else
+SIGNOFF_LOG = $(DESIGN_BUILD)/signoff.log
+endif
+signoff: synth $(SIGNOFF_BASES) layout-eco views
+	mkdir -p $(dir $(SIGNOFF_LOG))
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/popa_rcr 2>&1 | tee build/signoff.log; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	$(MAKE) --no-print-directory check-layout NETLIST=$(VIEWS_DIR)/popa_rcr.v || status=1; \
+	$(MAKE) --no-print-directory check-layout NETLIST=$(VIEWS_DIR)/$(DESIGN).v || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory check-lef || status=1; \
-	$(MAKE) --no-print-directory -k sim-netlist NETLIST=$(VIEWS_DIR)/popa_rcr.v || status=1; \
+	for check in $(SIGNOFF_RELEASE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory -k sim-netlist NETLIST=$(VIEWS_DIR)/$(DESIGN).v || status=1; \
 	exit $$status
+
+# the derivative's first full pass
+signoff-460:
+	$(MAKE) --no-print-directory DESIGN=popa_rcr_460 signoff
