@@ -15,6 +15,18 @@ simulation of the old and new bank and table interfaces under MBIST runs,
 aborts and core resets. That review found no serious case. Its minor cases
 are 15 to 22.
 
+The one-lane derivative ``popa_rcr_460`` was reviewed before its RTL, from the
+requirements, its plan and release 2.0's repository, by working concrete cases
+through its datapath, its error and mode cases and its budgets. The datapath
+and the budgets held on every case worked: the bank map up to address 1,655, a
+tile of 168 cycles, a gap of 14 cycles, the rotations of the single lane ready
+at cycle 15 + 4n where 15 + 12n is needed, about 17 mW on the workload and an
+MBIST drop of about 1.4%. The review found the serious cases 23 and 24 and the
+minor cases 25 to 27, and the plan was corrected before the work began. Apart
+from the specification's section, none of the tests and runs named for rows 23
+to 27 had been made when the rows were entered, so their last column names
+what must cover each case, not a result.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -219,3 +231,66 @@ are 15 to 22.
      - minor
      - Record added with the grouped breakdown.
      - run power-1 and its record
+   * - 23
+     - The requirements name twelve banks, a 1024x64 table, MBIST of all 13
+       macros and an outline of about 1.4:1 at 52% placeable utilization. Ten
+       banks and a 512x64 table in the bank grid give 11 macros and about
+       2.93 x 2.46 mm (1.19:1) at about 42%, so these items fail as written
+       for the derivative.
+     - serious
+     - The specification states the derivative's own requirements and their
+       reasons: 460 carriers need 16,560 words in bank pairs, which four pairs
+       (452 carriers) cannot hold, the MBIST covers all 11 macros in one
+       parallel run from the TAP, and the outline follows the bank grid. Every
+       other target of the requirements is kept (specification, Derivative
+       popa_rcr_460).
+     - The specification's section Derivative popa_rcr_460; the MBIST
+       simulation of the derivative's final netlist, 11 macros in one run
+       with a faulty model of each macro type; the floorplan check holding the
+       derivative's outline once it is fixed at its RTL freeze
+   * - 24
+     - Holding release 2.0 to its final DEF checksum by a rebuild from main
+       cannot work. No checksum of 2.0 was recorded, any edit of a shared
+       script, setting or bench file that moves one cell of ``popa_rcr``
+       changes it, and the bench and model were locked with the 640-carrier
+       counts.
+     - serious
+     - ``make base-2.0`` rebuilds release 2.0 from its commit (a8a9963) and
+       holds its final DEF to release-5's checksum, as for releases 1.0 and
+       1.1. At main, ``popa_rcr``'s flow inputs stay as they are, its
+       synthesized netlist is proved equivalent to release 2.0's, and its
+       bench figures, power figure and sign-off record still compare. The
+       bench and model are unlocked so that they take the configuration.
+     - The release 2.0 rebuild in ``make signoff``; the equivalence run of
+       main's synthesized ``popa_rcr`` netlist against release 2.0's;
+       ``popa_rcr``'s sign-off with ``record`` compared and the power at
+       20.867 mW
+   * - 25
+     - The workload run fails a frame with more than 63,750 busy cycles. The
+       derivative's 460 tiles at one lane take about 77,280, so its workload
+       prints BENCH FAIL and the power check gets no activity.
+     - minor
+     - Every count of the bench is a value of the configuration, the frame
+       bound among them (460 x 184 = 84,640 cycles for the derivative).
+     - The derivative's ``workload`` run; ``popa_rcr``'s ``workload`` run with
+       its figures unchanged
+   * - 26
+     - The derivative's locked cell figure of 84,000 lets sign-off accept up
+       to 126,000 cells at 1.5 times, more than ``popa_rcr``'s 96,000, for a
+       smaller block.
+     - minor
+     - Kept. The figure is twice the derivative's own estimate of 42,000
+       cells, scaled from ``popa_rcr``'s synthesis by unit, as ``popa_rcr``'s
+       64,000 is twice its own. It bounds a runaway synthesis, and the count
+       is reported against the estimate.
+     - The size check at the derivative's first synthesis, with its cells by
+       unit against the estimate of 42,000
+   * - 27
+     - IDCODE ``0x10460001`` has version 1, as release 1.0 of ``popa_rcr``
+       (``0x10640001``) has, so software that decodes only the version reads
+       the derivative as release 1.0.
+     - minor
+     - Software compares all 32 bits, the part numbers 0x0460 and 0x0640 tell
+       the blocks apart, and the integration notes say so.
+     - The derivative's ``tap`` run and its netlist reset check, both reading
+       ``0x10460001``
