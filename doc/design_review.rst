@@ -261,10 +261,10 @@ what must cover each case, not a result.
        synthesized netlist is proved equivalent to release 2.0's, and its
        bench figures, power figure and sign-off record still compare. The
        bench and model are unlocked so that they take the configuration.
-     - The release 2.0 rebuild in ``make signoff``; the equivalence run of
-       main's synthesized ``popa_rcr`` netlist against release 2.0's;
-       ``popa_rcr``'s sign-off with ``record`` compared and the power at
-       20.867 mW
+     - ``make base-2.0`` and ``make equivalence-2.0`` (main's synthesized
+       ``popa_rcr`` netlist proved against release 2.0's), both in ``make
+       signoff``; ``popa_rcr``'s sign-off with ``record`` compared and the
+       power at 20.867 mW
    * - 25
      - The workload run fails a frame with more than 63,750 busy cycles. The
        derivative's 460 tiles at one lane take about 77,280, so its workload
