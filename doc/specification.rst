@@ -262,8 +262,8 @@ The table holds one 64-bit word per carrier at the carrier's address.
 One unit of ``f`` is 0.0534 Hz, and the range of the phase detector is ±1 kHz.
 After ``rst_n`` the table control writes zeros to every word of the table,
 one a cycle, while ``in_ready`` stays low. It reads the word at tile start,
-and in the gap it writes back the new phase, the new frequency and the next repeat index
-(``i + 1``, or 0 after the last repeat). The NCO phase is maintained as defined
+and in the gap it writes back the new phase, the new frequency and the next
+repeat index (``i + 1``, or 0 after the last repeat). The NCO phase is maintained as defined
 here, and no output of the block depends on it.
 
 Soft-symbol banks
@@ -474,7 +474,8 @@ whatever the source and the egress do. The steps are:
 
 ``SINCOS`` of the later symbols follows at one result every four cycles into a
 table of twelve rotations, ahead of each symbol's data beats (six cycles with
-two lanes, twelve with one). ``SINCOS(θ)`` of a tile runs in the cycles after its table word arrives, during its pilots.
+two lanes, twelve with one). ``SINCOS(θ)`` of a tile runs in the cycles after
+its table word arrives, during its pilots.
 
 Throughput
 ----------
@@ -710,9 +711,10 @@ Memories
    after a core reset or an MBIST run with ``in_ready`` low.
 
 Memory BIST
-   The parallel run covers all 11 macros in one run, started from the TAP, and
-   is simulated on the final netlist as for ``popa_rcr``. The TAP's MBIST
-   register keeps ``popa_rcr``'s layout, so the flags of banks 10 and 11, which the derivative lacks, read 0.
+   The MBIST covers all 11 macros in one parallel run, started from the TAP
+   and simulated on the final netlist as for ``popa_rcr``. The TAP's MBIST
+   register keeps ``popa_rcr``'s layout, so the flags of banks 10 and 11,
+   which the derivative lacks, read 0.
 
 Outline
    The banks keep ``popa_rcr``'s rotation and its grid of four bank columns
