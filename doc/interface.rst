@@ -45,7 +45,7 @@ Ports
    * - ``in_carrier[9:0]``
      - in
      - ``clk``
-     - Carrier, below the configured carrier count
+     - Carrier (section Configurations gives those processed)
    * - ``in_data[47:0]``
      - in
      - ``clk``
