@@ -73,8 +73,8 @@ Configurations
 ``popa_rcr_460`` is a top of its own with ``popa_rcr``'s ports, which
 instantiates ``popa_rcr`` as ``u_core`` with the derivative's configuration.
 The units take the configuration as parameters whose defaults are
-``popa_rcr``'s, and no unit is copied. Release 2.0 of ``popa_rcr`` is signed
-off and does not change.
+``popa_rcr``'s, and no unit is copied. The table names the parameters of
+``popa_rcr``. Release 2.0 of ``popa_rcr`` is signed off and does not change.
 
 .. list-table::
    :header-rows: 1
@@ -82,30 +82,31 @@ off and does not change.
    * - Item
      - ``popa_rcr``
      - ``popa_rcr_460``
-   * - Lanes (``LANES``)
+   * - Lanes, ``LANES``
      - 2
      - 1
-   * - Carriers served
-     - 0 to 639 (16 beams of 40)
-     - 0 to 459
+   * - Carriers served, ``CARRIERS``
+     - 640 (0 to 639, 16 beams of 40)
+     - 460 (0 to 459)
    * - Carriers discarded with ``bad_carrier``
      - 640 to 1023
      - 460 to 1023
-   * - Soft-symbol banks, RM_IHPSG13_1P_2048x64_c2_bm_bist
-     - 12, in 6 pairs
-     - 10, in 5 pairs
-   * - Pairs served by channel 1 and channel 2
-     - 0 to 2, and 3 to 5
-     - 0 and 1, and 2 to 4
+   * - Pairs of soft-symbol banks (RM_IHPSG13_1P_2048x64_c2_bm_bist),
+       ``PAIRS``
+     - 6 (banks 0 to 11)
+     - 5 (banks 0 to 9)
+   * - Pairs served by channel 1, ``CHANNEL_1_PAIRS``, the rest by channel 2
+     - 3 (pairs 0 to 2)
+     - 2 (pairs 0 and 1)
    * - Pair ``p`` and slot ``s`` of carrier ``c``
      - ``c mod 6``, ``c div 6``
      - ``c mod 5``, ``c div 5`` (0 to 91)
    * - Highest bank address in use
      - 1,925
      - 1,655
-   * - Carrier table
-     - RM_IHPSG13_1P_1024x64_c2_bm_bist, 1,024 words
-     - RM_IHPSG13_1P_512x64_c2_bm_bist, 512 words
+   * - Carrier table words, ``TABLE_WORDS``
+     - 1,024 (RM_IHPSG13_1P_1024x64_c2_bm_bist)
+     - 512 (RM_IHPSG13_1P_512x64_c2_bm_bist)
    * - Table clear, after a core reset and after an MBIST run
      - 1,024 cycles
      - 512 cycles
@@ -118,7 +119,7 @@ off and does not change.
    * - Pilot-to-data gap, limit
      - 16 cycles
      - 16 cycles
-   * - IDCODE
+   * - ``IDCODE``
      - ``0x30640001`` (version 3, part number 0x0640)
      - ``0x10460001`` (version 1, part number 0x0460)
    * - Power on the full-load workload, func, typical corner, limit
@@ -133,9 +134,9 @@ off and does not change.
        freeze
 
 The full-load workload of each configuration configures every carrier that it
-serves at R = 4 and sends their tiles back to back for four frames of 85,000
-cycles, so every tile after the first frame is a combining repeat. The reasons
-for the derivative's figures are given in section Derivative popa_rcr_460.
+serves at R = 4 and sends their tiles back to back in each of four frames of
+85,000 cycles, so every tile after the first frame is a combining repeat. The
+reasons for the derivative's figures are given in section Derivative popa_rcr_460.
 
 Tile format
 -----------
