@@ -127,7 +127,7 @@ Configurations
      - 640 to 1023
      - 460 to 1023
    * - Data beats of a tile
-     - Accepted in consecutive cycles
+     - Can be accepted in consecutive cycles
      - ``in_ready`` low in the cycle after every accepted data beat but beat 83
    * - Table clear after ``rst_n`` and after an MBIST run, ``in_ready`` low
      - 1,024 cycles
