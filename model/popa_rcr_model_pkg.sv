@@ -1,9 +1,6 @@
 package popa_rcr_model_pkg;
 
-  localparam int CARRIERS = 640;
-  localparam int BANKS = 12;
   localparam int BANK_WORDS = 2048;
-  localparam int TABLE_WORDS = 1024;
   localparam int TILE_BEATS = 84;
   localparam int DATA_BEATS = 72;
 
@@ -138,9 +135,9 @@ package popa_rcr_model_pkg;
   endfunction
 
   // bank map
-  function automatic void bank_location(input int carrier, input int word, output int bank_index, output int address);
-    bank_index = 2 * (carrier % 6) + (word % 2);
-    address = 18 * (carrier / 6) + word / 2;
+  function automatic void bank_location(input int carrier, input int word, input int pairs, output int bank_index, output int address);
+    bank_index = 2 * (carrier % pairs) + (word % 2);
+    address = 18 * (carrier / pairs) + word / 2;
   endfunction
 
   function automatic logic [63:0] config_word(logic [47:0] data);
@@ -153,15 +150,21 @@ package popa_rcr_model_pkg;
     return word;
   endfunction
 
+  // The configuration's counts are given to new(), with popa_rcr's as defaults.
   class popa_rcr_model;
 
-    logic [63:0] table_word [TABLE_WORDS];
-    logic [63:0] bank [BANKS][BANK_WORDS];
+    int carriers;
+    int pairs;
+    int banks;
+    int table_words;
+
+    logic [63:0] table_word [];
+    logic [63:0] bank [][BANK_WORDS];
 
     // A bank word read before any write since the last clear_banks has no defined value. The
     // word is then 'x, and bank_known marks it because a two-state simulator cannot see the 'x.
     // process_tile counts every such read in unknown_reads and returns 'x beats for it.
-    bit bank_known [BANKS][BANK_WORDS];
+    bit bank_known [][BANK_WORDS];
     int unsigned unknown_reads;
 
     // last tile
@@ -202,7 +205,14 @@ package popa_rcr_model_pkg;
     int gain;
     logic [31:0] result [DATA_BEATS];
 
-    function new();
+    function new(int carriers = 640, int pairs = 6, int table_words = 1024);
+      this.carriers = carriers;
+      this.pairs = pairs;
+      this.table_words = table_words;
+      banks = 2 * pairs;
+      table_word = new[table_words];
+      bank = new[banks];
+      bank_known = new[banks];
       clear_table();
       clear_banks();
       unknown_reads = 0;
@@ -232,9 +242,9 @@ package popa_rcr_model_pkg;
       return bank_known[bank_index][address];
     endfunction
 
-    // carriers 640 to 1023 are discarded at the ingress
+    // carriers from the configuration's count to 1023 are discarded at the ingress
     function void configure(int carrier, logic [47:0] data);
-      if (carrier < 0 || carrier >= CARRIERS)
+      if (carrier < 0 || carrier >= carriers)
         return;
       table_word[carrier] = config_word(data);
     endfunction
@@ -282,7 +292,7 @@ package popa_rcr_model_pkg;
       foreach (out_beats[beat])
         out_beats[beat] = '0;
       unconfigured = 1'b0;
-      if (carrier < 0 || carrier >= CARRIERS)
+      if (carrier < 0 || carrier >= carriers)
         return 1'b0;
 
       // table word
@@ -426,7 +436,7 @@ package popa_rcr_model_pkg;
 
       // bank update
       for (int word = 0; word < DATA_BEATS / 2; word++) begin
-        bank_location(carrier, word, bank_index, address);
+        bank_location(carrier, word, pairs, bank_index, address);
         new_word = {result[2 * word + 1], result[2 * word]};
         if (repeat_index == 0) begin
           sum_word = new_word;

@@ -3,7 +3,6 @@ package popa_rcr_tb_pkg;
   import stimulus_pkg::*;
 
   // tap registers
-  localparam logic [31:0] IDCODE_VALUE = 32'h3064_0001;
   localparam logic [3:0]  IR_CAPTURE   = 4'b0001;
   localparam logic [3:0]  IR_IDCODE    = 4'b0001;
   localparam logic [3:0]  IR_MBIST     = 4'b1000;
@@ -23,10 +22,9 @@ package popa_rcr_tb_pkg;
   localparam int MBIST_FAIL    = 2;
 
   // timing of the block
-  localparam int CLEAR_CYCLES     = 1024;
   localparam int MARCH_CYCLES     = 20480;
   localparam int PILOT_GAP_CYCLES = 14;
-  localparam int TILE_PERIOD      = 97;
+  localparam int PILOT_GAP_LIMIT  = 16;
   localparam int FRAME_CYCLES     = 85000;
 
   typedef enum int {
@@ -107,16 +105,22 @@ package popa_rcr_tb_pkg;
   class ingress_source;
 
     beat_t       queue [$];
-    tile_builder builder [640];
-    symbols_t    symbols [640];
-    int          repeats [640];
-    int          index [640];
+    tile_builder builder [];
+    symbols_t    symbols [];
+    int          repeats [];
+    int          index [];
     int          gaps [84];
+    int          carriers;
     int          seed;
     int          tiles_sent;
 
-    function new(int seed);
+    function new(int seed, int carriers = 640);
       this.seed = seed;
+      this.carriers = carriers;
+      builder = new[carriers];
+      symbols = new[carriers];
+      repeats = new[carriers];
+      index = new[carriers];
       tiles_sent = 0;
       foreach (repeats[carrier]) begin
         repeats[carrier] = 1;
@@ -148,9 +152,9 @@ package popa_rcr_tb_pkg;
 
     function void push_config(int carrier, int repeat_count, int frequency = 0, int gap = 0);
       logic [23:0] dmrs_sequence;
-      dmrs_sequence = (carrier < 640) ? builder_of(carrier).dmrs_sequence : 24'($urandom);
+      dmrs_sequence = (carrier < carriers) ? builder_of(carrier).dmrs_sequence : 24'($urandom);
       push_beat(1'b1, 2'd1, 10'(carrier), config_data(dmrs_sequence, repeat_count, frequency), gap);
-      if (carrier < 640) begin
+      if (carrier < carriers) begin
         repeats[carrier] = repeat_count;
         index[carrier] = 0;
       end
@@ -161,7 +165,7 @@ package popa_rcr_tb_pkg;
     function void make_tile(int carrier, int style, output tile_t beats);
       tile_builder source;
       real amplitude;
-      if (carrier >= 640 || style == 2) begin
+      if (carrier >= carriers || style == 2) begin
         foreach (beats[beat])
           beats[beat] = {$urandom, $urandom};
         return;

@@ -21,6 +21,11 @@ package tb_fault_pkg;
   // words as the table model stores them
   logic [63:0] table_image [1024];
 
+  // writes in function mode, counted by the models
+  longint bank_writes      = 0;
+  longint table_writes     = 0;
+  int     bank_address_max = -1;
+
   function automatic void set_fault(string macro, int address, int bit_index, bit value);
     fault_macro   = macro;
     fault_address = address;

@@ -92,6 +92,8 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
       stored = stuck((memory[address] & ~mask) | (data & mask), address);
       memory[address] <= stored;
       tb_fault_pkg::table_image[address] = stored;
+      if (!A_BIST_EN)
+        tb_fault_pkg::table_writes++;
       if (read)
         read_register <= stored;
     end else if (enable && read) begin

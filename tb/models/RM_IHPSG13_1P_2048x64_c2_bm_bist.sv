@@ -91,6 +91,11 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
     if (enable && write) begin
       stored = stuck((memory[address] & ~mask) | (data & mask), address);
       memory[address] <= stored;
+      if (!A_BIST_EN) begin
+        tb_fault_pkg::bank_writes++;
+        if (int'(address) > tb_fault_pkg::bank_address_max)
+          tb_fault_pkg::bank_address_max = int'(address);
+      end
       if (read)
         read_register <= stored;
     end else if (enable && read) begin

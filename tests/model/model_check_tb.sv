@@ -11,6 +11,13 @@ module model_check_tb;
   localparam real RMS_LIMIT = 1.0;
   localparam real FREQUENCY_LIMIT_HZ = 10.0;
 
+  // configurations: popa_rcr, then popa_rcr_460
+  localparam int CONFIGURATIONS = 2;
+  localparam int CONFIG_CARRIERS [CONFIGURATIONS] = '{640, 460};
+  localparam int CONFIG_PAIRS [CONFIGURATIONS] = '{6, 5};
+  localparam int CONFIG_TABLE_WORDS [CONFIGURATIONS] = '{1024, 512};
+  localparam int CONFIG_HIGHEST_ADDRESS [CONFIGURATIONS] = '{1925, 1655};
+
   typedef enum int {FLAT, TWO_PATH} channel_kind;
 
   typedef struct {
@@ -103,7 +110,7 @@ module model_check_tb;
     worst_frequency_error = 0;
 
     for (int run = 0; run < settings.runs; run++) begin
-      carrier = (first_carrier + 107 * run) % 640;
+      carrier = (first_carrier + 107 * run) % model.carriers;
       builder = new(seed + 7919 * run);
       builder.amplitude = settings.amplitude;
       builder.offset_hz = settings.offset_hz;
@@ -305,7 +312,7 @@ module model_check_tb;
   endfunction
 
   // unconfigured carrier and banks after a bist run
-  function automatic void run_special_cases();
+  function automatic void run_special_cases(int highest_address);
     tile_builder builder;
     logic [47:0] beats [84];
     logic [31:0] out_beats [72];
@@ -315,34 +322,73 @@ module model_check_tb;
     int bank_index;
     int address;
     int unknown_before;
+    int unconfigured_carrier;
+    int last;
+    int owner [][2048];
+    int highest;
+    int collisions;
 
+    model.clear_table();
+    model.clear_banks();
     builder = new(77);
     builder.random_symbols(symbols);
     builder.build_tile(symbols, beats);
-    bank_location(613, 0, bank_index, address);
-    sent = model.process_tile(613, beats, out_beats, unconfigured);
-    if (sent || !unconfigured || model.get_table_word(613) !== '0 || model.get_bank_known(bank_index, address))
-      fail("unconfigured carrier 613 was written or sent");
+    unconfigured_carrier = model.carriers - 27;
+    last = model.carriers - 1;
+    bank_location(unconfigured_carrier, 0, model.pairs, bank_index, address);
+    sent = model.process_tile(unconfigured_carrier, beats, out_beats, unconfigured);
+    if (sent || !unconfigured || model.get_table_word(unconfigured_carrier) !== '0 || model.get_bank_known(bank_index, address))
+      fail($sformatf("unconfigured carrier %0d was written or sent", unconfigured_carrier));
 
-    model.configure(639, config_data(builder.dmrs_sequence, 2, 0));
-    sent = model.process_tile(639, beats, out_beats, unconfigured);
+    model.configure(last, config_data(builder.dmrs_sequence, 2, 0));
+    sent = model.process_tile(last, beats, out_beats, unconfigured);
     model.clear_banks();
     unknown_before = model.unknown_reads;
-    sent = model.process_tile(639, beats, out_beats, unconfigured);
+    sent = model.process_tile(last, beats, out_beats, unconfigured);
     if (model.unknown_reads != unknown_before + 36)
       fail($sformatf("a repeat after clear_banks gave %0d unknown reads", model.unknown_reads - unknown_before));
 
     model.clear_table();
-    model.configure(639, config_data(builder.dmrs_sequence, 2, 0));
+    model.configure(last, config_data(builder.dmrs_sequence, 2, 0));
     unknown_before = model.unknown_reads;
-    sent = model.process_tile(639, beats, out_beats, unconfigured);
-    sent = model.process_tile(639, beats, out_beats, unconfigured);
+    sent = model.process_tile(last, beats, out_beats, unconfigured);
+    sent = model.process_tile(last, beats, out_beats, unconfigured);
     if (!sent || model.unknown_reads != unknown_before)
       fail("a configured carrier after clear_banks read unknown words");
-    bank_location(639, 35, bank_index, address);
-    if (bank_index != 7 || address != 1925)
-      fail($sformatf("carrier 639 word 35 at bank %0d address %0d", bank_index, address));
-    $display("unconfigured carrier, bank clear and bank map checked");
+    bank_location(last, 35, model.pairs, bank_index, address);
+    if (bank_index != 2 * (last % model.pairs) + 1 || address != highest_address)
+      fail($sformatf("carrier %0d word 35 at bank %0d address %0d", last, bank_index, address));
+
+    // every word of every carrier in a bank and address of its own, none above the highest
+    owner = new[model.banks];
+    foreach (owner[b, a])
+      owner[b][a] = -1;
+    highest = 0;
+    collisions = 0;
+    for (int carrier = 0; carrier < model.carriers; carrier++)
+      for (int word = 0; word < 36; word++) begin
+        bank_location(carrier, word, model.pairs, bank_index, address);
+        if (bank_index < 0 || bank_index >= model.banks || address < 0 || address >= BANK_WORDS) begin
+          fail($sformatf("carrier %0d word %0d at bank %0d address %0d, outside the banks", carrier, word, bank_index, address));
+          continue;
+        end
+        if (owner[bank_index][address] >= 0)
+          collisions++;
+        owner[bank_index][address] = carrier;
+        if (address > highest)
+          highest = address;
+      end
+    if (collisions > 0)
+      fail($sformatf("%0d bank words shared by two carriers", collisions));
+    if (highest != highest_address)
+      fail($sformatf("highest bank address %0d, not %0d", highest, highest_address));
+
+    // carriers from the count on are discarded
+    sent = model.process_tile(model.carriers, beats, out_beats, unconfigured);
+    model.configure(model.carriers, config_data(builder.dmrs_sequence, 1, 0));
+    if (sent || unconfigured || model.carrier != last)
+      fail($sformatf("carrier %0d was processed", model.carriers));
+    $display("unconfigured carrier, bank clear and bank map checked (%0d carriers, highest address %0d)", model.carriers, highest);
   endfunction
 
   function automatic void check_tables();
@@ -390,7 +436,6 @@ module model_check_tb;
     real offset;
     string label;
 
-    model = new();
     check_tables();
 
     // flat channels with the offset stored
@@ -428,14 +473,18 @@ module model_check_tb;
     settings.frequency_limit = frequency_units(25.0);
     cases.push_back(settings);
 
-    $display("case                     angle   rms  mag-%%  mag+%%  df Hz  limit   rms  mag%%    df");
-    foreach (cases[i])
-      run_case(cases[i], (i * 97 + 5) % 640, 1 + 1000 * i);
+    for (int configuration = 0; configuration < CONFIGURATIONS; configuration++) begin
+      model = new(CONFIG_CARRIERS[configuration], CONFIG_PAIRS[configuration], CONFIG_TABLE_WORDS[configuration]);
+      $display("configuration of %0d carriers, %0d bank pairs, %0d table words", model.carriers, model.pairs, model.table_words);
+      $display("case                     angle   rms  mag-%%  mag+%%  df Hz  limit   rms  mag%%    df");
+      foreach (cases[i])
+        run_case(cases[i], (i * 97 + 5) % model.carriers, 1 + 1000 * i);
 
-    run_saturation(100, 1);
-    run_saturation(101, 4);
-    run_widths();
-    run_special_cases();
+      run_saturation(100, 1);
+      run_saturation(101, 4);
+      run_widths();
+      run_special_cases(CONFIG_HIGHEST_ADDRESS[configuration]);
+    end
 
     $display("noiseless cases: worst angle error %.2f deg, worst rms %.2f deg", worst_angle_all, worst_rms_all);
     if (failures == 0) begin
