@@ -1,4 +1,7 @@
-module accumulator (
+module accumulator #(
+  parameter int PAIRS           = 6,
+  parameter int CHANNEL_1_PAIRS = 3
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -38,6 +41,7 @@ module accumulator (
   localparam logic [5:0] LAST_WORD   = 6'd35;
   localparam logic [4:0] FIFO_WORDS  = 5'd16;
   localparam int         READ_STAGES = 5;
+  localparam logic [9:0] RECIPROCAL  = 10'((4096 + PAIRS - 1) / PAIRS);
 
   function automatic logic [7:0] add_saturated(input logic signed [7:0] left, input logic signed [7:0] right);
     logic signed [8:0] sum;
@@ -88,15 +92,16 @@ module accumulator (
   end
 
   // bank map, in two stages behind the carrier
-  // c div 6 is taken as (683 c) >> 12, which is exact for carriers 0 to 767
+  // c div PAIRS is taken as (R c) >> 12 with R = 4096 / PAIRS rounded up, which
+  // is exact for every carrier that the 7-bit slot holds with 5 or 6 pairs
   logic [19:0] carrier_scaled;
   logic [6:0]  pending_slot;
   logic [9:0]  carrier_rest;
   logic [2:0]  pending_pair;
   logic [10:0] pending_base;
 
-  assign carrier_scaled = pending_carrier * 10'd683;
-  assign carrier_rest   = pending_carrier - 10'd6 * pending_slot;
+  assign carrier_scaled = pending_carrier * RECIPROCAL;
+  assign carrier_rest   = pending_carrier - 10'(PAIRS) * pending_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,7 +144,7 @@ module accumulator (
     end
   end
 
-  assign active_channel = active_pair >= 3'd3;
+  assign active_channel = active_pair >= 3'(CHANNEL_1_PAIRS);
 
   // word assembly
   logic [31:0] first_half;
@@ -409,6 +414,12 @@ module accumulator (
     @(posedge clk) disable iff (!rst_n) !(counted_beat && available == 5'd0) && (available <= FIFO_WORDS);
   endproperty
 
+  // pair and slot of a carrier held for two cycles
+  property bank_map_exact;
+    @(posedge clk) disable iff (!rst_n) ($stable(pending_carrier) && $past($stable(pending_carrier))) |->
+      (pending_pair < 3'(PAIRS)) && (10'(PAIRS) * 10'(pending_slot) + 10'(pending_pair) == pending_carrier);
+  endproperty
+
   property write_takes_valid_word;
     @(posedge clk) disable iff (!rst_n) ((access_valid && access_write) || write_fifo) |-> $past(write_due);
   endproperty
@@ -418,5 +429,6 @@ module accumulator (
   assert property (wait_alone);
   assert property (credit_kept);
   assert property (write_takes_valid_word);
+  assert property (bank_map_exact);
 
 endmodule

@@ -1,27 +1,26 @@
 module bank_channel #(
-  parameter int FIRST_BANK = 0
+  parameter int FIRST_BANK = 0,
+  parameter int BANKS      = 6
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic             slot_odd,
-  input  logic             access_valid,
-  input  logic             access_write,
-  input  logic [3:0]       access_bank,
-  input  logic [10:0]      access_address,
-  input  logic [63:0]      access_data,
-  output logic [63:0]      read_data,
+  input  logic                   slot_odd,
+  input  logic                   access_valid,
+  input  logic                   access_write,
+  input  logic [3:0]             access_bank,
+  input  logic [10:0]            access_address,
+  input  logic [63:0]            access_data,
+  output logic [63:0]            read_data,
 
-  output logic             bank_slot_odd,
-  output logic [5:0]       bank_valid,
-  output logic             bank_write,
-  output logic [10:0]      bank_address,
-  output logic [63:0]      bank_data,
-  input  logic [5:0][63:0] bank_read_data
+  output logic                   bank_slot_odd,
+  output logic [BANKS-1:0]       bank_valid,
+  output logic                   bank_write,
+  output logic [10:0]            bank_address,
+  output logic [63:0]            bank_data,
+  input  logic [BANKS-1:0][63:0] bank_read_data
 );
-
-  localparam int BANKS = 6;
 
   // request stage
   logic [BANKS-1:0] select;

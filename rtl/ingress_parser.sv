@@ -1,5 +1,6 @@
 module ingress_parser #(
-  parameter int LANES = 2
+  parameter int LANES    = 2,
+  parameter int CARRIERS = 640
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,7 +35,6 @@ module ingress_parser #(
 
   localparam logic [1:0] TYPE_TILE   = 2'd0;
   localparam logic [1:0] TYPE_CONFIG = 2'd1;
-  localparam logic [9:0] CARRIERS    = 10'd640;
   localparam logic [6:0] LAST_PILOT  = 7'd11;
   localparam logic [6:0] FIRST_DATA  = 7'd12;
   localparam logic [6:0] LAST_BEAT   = 7'd83;
@@ -156,9 +156,9 @@ module ingress_parser #(
   control_t control_next;
 
   assign port_take = in_valid && in_ready;
-  assign held_bad  = held_type[1] || (held_carrier >= CARRIERS);
+  assign held_bad  = held_type[1] || (held_carrier >= 10'(CARRIERS));
   assign held_tile = !held_bad && (held_type == TYPE_TILE);
-  assign port_bad  = in_type[1] || (in_carrier >= CARRIERS);
+  assign port_bad  = in_type[1] || (in_carrier >= 10'(CARRIERS));
   assign port_tile = !port_bad && (in_type == TYPE_TILE);
 
   assign control_now  = '{state, index, held, gap, slot_open, in_ready};

@@ -1,5 +1,10 @@
 module popa_rcr #(
-  parameter int LANES = 2
+  parameter int          LANES           = 2,
+  parameter int          CARRIERS        = 640,
+  parameter int          PAIRS           = 6,
+  parameter int          CHANNEL_1_PAIRS = 3,
+  parameter int          TABLE_WORDS     = 1024,
+  parameter logic [31:0] IDCODE          = 32'h30640001
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,7 +35,9 @@ module popa_rcr #(
   output logic [16:0] scan_out
 );
 
-  localparam int BANKS = 12;
+  localparam int BANKS           = 2 * PAIRS;
+  localparam int CHANNEL_1_BANKS = 2 * CHANNEL_1_PAIRS;
+  localparam int TABLE_BITS      = $clog2(TABLE_WORDS);
 
   // core reset
   logic core_rst_n;
@@ -67,7 +74,8 @@ module popa_rcr #(
   logic [4:0]  status_flags;
 
   ingress_parser #(
-    .LANES (LANES)
+    .LANES    (LANES),
+    .CARRIERS (CARRIERS)
   ) u_parser (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -97,11 +105,13 @@ module popa_rcr #(
   // carrier table
   logic        table_access_valid;
   logic        table_access_write;
-  logic [9:0]  table_access_address;
+  logic [TABLE_BITS-1:0] table_access_address;
   logic [63:0] table_access_data;
   logic [63:0] table_read_data;
 
-  table_control u_table (
+  table_control #(
+    .WORDS (TABLE_WORDS)
+  ) u_table (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .beat_valid          (beat_valid),
@@ -227,7 +237,10 @@ module popa_rcr #(
   logic [63:0]      access_data;
   logic [1:0][63:0] channel_read_data;
 
-  accumulator u_accumulator (
+  accumulator #(
+    .PAIRS           (PAIRS),
+    .CHANNEL_1_PAIRS (CHANNEL_1_PAIRS)
+  ) u_accumulator (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -258,14 +271,15 @@ module popa_rcr #(
   );
 
   logic [1:0]             bank_slot_odd;
-  logic [1:0][5:0]        bank_valid;
+  logic [BANKS-1:0]       bank_valid;
   logic [1:0]             bank_write;
   logic [1:0][10:0]       bank_address;
   logic [1:0][63:0]       bank_data;
   logic [BANKS-1:0][63:0] bank_read_data;
 
   bank_channel #(
-    .FIRST_BANK (0)
+    .FIRST_BANK (0),
+    .BANKS      (CHANNEL_1_BANKS)
   ) u_channel_1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -278,15 +292,16 @@ module popa_rcr #(
     .access_data    (access_data),
     .read_data      (channel_read_data[0]),
     .bank_slot_odd  (bank_slot_odd[0]),
-    .bank_valid     (bank_valid[0]),
+    .bank_valid     (bank_valid[CHANNEL_1_BANKS-1:0]),
     .bank_write     (bank_write[0]),
     .bank_address   (bank_address[0]),
     .bank_data      (bank_data[0]),
-    .bank_read_data (bank_read_data[5:0])
+    .bank_read_data (bank_read_data[CHANNEL_1_BANKS-1:0])
   );
 
   bank_channel #(
-    .FIRST_BANK (6)
+    .FIRST_BANK (CHANNEL_1_BANKS),
+    .BANKS      (BANKS - CHANNEL_1_BANKS)
   ) u_channel_2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -299,11 +314,11 @@ module popa_rcr #(
     .access_data    (access_data),
     .read_data      (channel_read_data[1]),
     .bank_slot_odd  (bank_slot_odd[1]),
-    .bank_valid     (bank_valid[1]),
+    .bank_valid     (bank_valid[BANKS-1:CHANNEL_1_BANKS]),
     .bank_write     (bank_write[1]),
     .bank_address   (bank_address[1]),
     .bank_data      (bank_data[1]),
-    .bank_read_data (bank_read_data[11:6])
+    .bank_read_data (bank_read_data[BANKS-1:CHANNEL_1_BANKS])
   );
 
   // memory test collar bus
@@ -319,16 +334,18 @@ module popa_rcr #(
 
   // soft-symbol banks
   for (genvar B = 0; B < BANKS; B++) begin : gen_bank
+    localparam int CHANNEL = (B < CHANNEL_1_BANKS) ? 0 : 1;
+
     bank_interface u_bank_if (
       .clk            (clk),
       .rst_n          (core_rst_n),
       .scan_mode      (scan_mode),
       .scan_en        (scan_en),
-      .slot_odd       (bank_slot_odd[B / 6]),
-      .access_valid   (bank_valid[B / 6][B % 6]),
-      .access_write   (bank_write[B / 6]),
-      .access_address (bank_address[B / 6]),
-      .access_data    (bank_data[B / 6]),
+      .slot_odd       (bank_slot_odd[CHANNEL]),
+      .access_valid   (bank_valid[B]),
+      .access_write   (bank_write[CHANNEL]),
+      .access_address (bank_address[CHANNEL]),
+      .access_data    (bank_data[CHANNEL]),
       .read_data      (bank_read_data[B]),
       .bist_select    (bist_select),
       .bist_active    (bist_active),
@@ -342,7 +359,14 @@ module popa_rcr #(
     );
   end
 
-  table_interface u_table_if (
+  // the tap keeps a fail flag for each of twelve banks
+  for (genvar B = BANKS; B < 12; B++) begin : gen_no_bank
+    assign bist_fail[B] = 1'b0;
+  end
+
+  table_interface #(
+    .WORDS (TABLE_WORDS)
+  ) u_table_if (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_mode      (scan_mode),
@@ -390,7 +414,9 @@ module popa_rcr #(
     .bist_clear          (bist_clear)
   );
 
-  tap_controller u_tap (
+  tap_controller #(
+    .IDCODE (IDCODE)
+  ) u_tap (
     .tck            (tck),
     .trst_n         (trst_n),
     .tms            (tms),

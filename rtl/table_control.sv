@@ -1,41 +1,44 @@
-module table_control (
-  input  logic        clk,
-  input  logic        rst_n,
+module table_control #(
+  parameter  int WORDS = 1024,
+  localparam int BITS  = $clog2(WORDS)
+) (
+  input  logic            clk,
+  input  logic            rst_n,
 
-  input  logic        beat_valid,
-  input  logic [6:0]  beat_index,
-  input  logic [9:0]  beat_carrier,
+  input  logic            beat_valid,
+  input  logic [6:0]      beat_index,
+  input  logic [9:0]      beat_carrier,
 
-  input  logic        config_valid,
-  input  logic [9:0]  config_carrier,
-  input  logic [63:0] config_word,
+  input  logic            config_valid,
+  input  logic [9:0]      config_carrier,
+  input  logic [63:0]     config_word,
 
-  input  logic        writeback_valid,
-  input  logic [9:0]  writeback_carrier,
-  input  logic [63:0] writeback_word,
+  input  logic            writeback_valid,
+  input  logic [9:0]      writeback_carrier,
+  input  logic [63:0]     writeback_word,
 
-  output logic        table_valid,
-  output logic [63:0] table_word,
-  output logic        table_ready,
+  output logic            table_valid,
+  output logic [63:0]     table_word,
+  output logic            table_ready,
 
-  input  logic        bist_hold,
-  input  logic        table_clear_request,
-  input  logic        ingress_idle,
-  output logic        table_idle,
+  input  logic            bist_hold,
+  input  logic            table_clear_request,
+  input  logic            ingress_idle,
+  output logic            table_idle,
 
-  output logic        access_valid,
-  output logic        access_write,
-  output logic [9:0]  access_address,
-  output logic [63:0] access_data,
-  input  logic [63:0] read_data
+  output logic            access_valid,
+  output logic            access_write,
+  output logic [BITS-1:0] access_address,
+  output logic [63:0]     access_data,
+  input  logic [63:0]     read_data
 );
 
-  localparam logic [9:0] LAST_ADDRESS = 10'd1023;
+  localparam logic [BITS-1:0] LAST_ADDRESS = BITS'(WORDS - 1);
 
   logic       clearing;
   logic       clearing_next;
-  logic [9:0] clear_address;
-  logic [9:0] clear_address_next;
+  logic [BITS-1:0] clear_address;
+  logic [BITS-1:0] clear_address_next;
   logic       clear_write;
   logic       clear_write_next;
   logic       tile_read;
@@ -51,7 +54,7 @@ module table_control (
       clearing_next      = 1'b1;
       clear_address_next = '0;
     end else if (clear_write) begin
-      clear_address_next = clear_address + 10'd1;
+      clear_address_next = clear_address + BITS'(1);
       if (clear_address == LAST_ADDRESS) begin
         clearing_next = 1'b0;
       end
@@ -89,11 +92,11 @@ module table_control (
     if (clear_write) begin
       access_address = clear_address;
     end else if (config_valid) begin
-      access_address = config_carrier;
+      access_address = config_carrier[BITS-1:0];
     end else if (writeback_valid) begin
-      access_address = writeback_carrier;
+      access_address = writeback_carrier[BITS-1:0];
     end else begin
-      access_address = beat_carrier;
+      access_address = beat_carrier[BITS-1:0];
     end
   end
 

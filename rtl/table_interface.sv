@@ -1,24 +1,27 @@
-module table_interface (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_mode,
-  input  logic        scan_en,
+module table_interface #(
+  parameter  int WORDS = 1024,
+  localparam int BITS  = $clog2(WORDS)
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_mode,
+  input  logic            scan_en,
 
-  input  logic        access_valid,
-  input  logic        access_write,
-  input  logic [9:0]  access_address,
-  input  logic [63:0] access_data,
-  output logic [63:0] read_data,
+  input  logic            access_valid,
+  input  logic            access_write,
+  input  logic [BITS-1:0] access_address,
+  input  logic [63:0]     access_data,
+  output logic [63:0]     read_data,
 
-  input  logic        bist_select,
-  input  logic        bist_active,
-  input  logic        bist_write,
-  input  logic [10:0] bist_address,
-  input  logic        bist_data,
-  input  logic        bist_compare,
-  input  logic        bist_expect,
-  input  logic        bist_clear,
-  output logic        bist_fail
+  input  logic            bist_select,
+  input  logic            bist_active,
+  input  logic            bist_write,
+  input  logic [10:0]     bist_address,
+  input  logic            bist_data,
+  input  logic            bist_compare,
+  input  logic            bist_expect,
+  input  logic            bist_clear,
+  output logic            bist_fail
 );
 
   logic        select_q;
@@ -27,7 +30,7 @@ module table_interface (
   logic        clear_q;
   logic        active_q;
   logic        write_q;
-  logic [9:0]  address_q;
+  logic [BITS-1:0] address_q;
   logic        data_q;
   logic        compare_q;
   logic        expect_q;
@@ -56,7 +59,7 @@ module table_interface (
     clear_q       <= bist_clear;
   end
 
-  // the table takes part in the lower half of the march only
+  // the table takes part only at the march addresses below its size
   // the collar registers are clocked only in the window around a bist
   // select, whose last cycles load an idle bus
   assign collar_enable = bist_select | select_q | select_last | select_before;
@@ -77,9 +80,9 @@ module table_interface (
       compare_q <= 1'b0;
       expect_q  <= 1'b0;
     end else begin
-      active_q  <= bist_active & ~bist_address[10];
+      active_q  <= bist_active & (bist_address[10:BITS] == '0);
       write_q   <= bist_write;
-      address_q <= bist_address[9:0];
+      address_q <= bist_address[BITS-1:0];
       data_q    <= bist_data;
       compare_q <= bist_compare;
       expect_q  <= bist_expect;
@@ -101,7 +104,9 @@ module table_interface (
     .gated_clk   (gated_clk)
   );
 
-  sram_table u_sram (
+  sram_table #(
+    .WORDS (WORDS)
+  ) u_sram (
     .clk             (gated_clk),
     .scan_mode       (scan_mode),
     .enable          (memory_enable),
