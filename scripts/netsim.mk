@@ -2,23 +2,33 @@ NETSIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 NETSIM_TOOLS_MK ?= $(NETSIM_ROOT)/tools/netsim.mk
 include $(NETSIM_TOOLS_MK)
 
-NETSIM_DIR ?= $(NETSIM_ROOT)/build/netsim
+NETSIM_DIR ?= $(NETSIM_ROOT)/$(DESIGN_BUILD)/netsim
 # the handed-over layout
-NETSIM_RESULTS ?= $(NETSIM_ROOT)/build/flow_b/results/ihp-sg13g2/popa_rcr/base
+NETSIM_RESULTS ?= $(FINAL_RESULTS)
 # the routed database once it exists, else the placed one
 NETSIM_DB ?= $(firstword $(wildcard $(NETSIM_RESULTS)/6_final.odb) $(NETSIM_RESULTS)/3_place.odb)
-NETLIST ?= $(NETSIM_DIR)/popa_rcr.v
+NETLIST ?= $(NETSIM_DIR)/$(DESIGN).v
 MBIST_VCD ?= $(NETSIM_DIR)/mbist.vcd
 
-NETSIM_RUN = NETSIM_SIM='$(NETSIM_SIM)' NETSIM_OUT=$(NETSIM_DIR) $(NETSIM_ROOT)/scripts/netsim.sh
-NETSIM_CASES = NETSIM_SIM='$(NETSIM_SIM)' NETSIM_OUT=$(NETSIM_DIR) $(NETSIM_ROOT)/scripts/netsim_cases.sh
+NETSIM_DESIGN = NETSIM_TOP=$(DESIGN_TOP) NETSIM_MACROS='$(DESIGN_MACROS)' NETSIM_CORE=$(NETSIM_CORE)
+NETSIM_RUN = NETSIM_SIM='$(NETSIM_SIM)' NETSIM_OUT=$(NETSIM_DIR) $(NETSIM_DESIGN) $(NETSIM_ROOT)/scripts/netsim.sh
+NETSIM_CASES = NETSIM_SIM='$(NETSIM_SIM)' NETSIM_OUT=$(NETSIM_DIR) $(NETSIM_DESIGN) $(NETSIM_ROOT)/scripts/netsim_cases.sh
 
-# one run for each macro with one stuck bit (12 is the table, which has 1,024 words)
+# One run for each macro with one stuck bit. Flag 12 is the table, and the derivative has no banks 10 and 11.
+ifeq ($(DESIGN),popa_rcr)
 MBIST_FAULTS = 0 1 2 3 4 5 6 7 8 9 10 11 12
+TABLE_WORDS = 1024
+NETSIM_CORE =
+else
+MBIST_FAULTS = 0 1 2 3 4 5 6 7 8 9 12
+TABLE_WORDS = 512
+# instance names of the wrapped core in the flat netlist
+NETSIM_CORE = u_core.
+endif
 
 # a stuck bit in the macro that the shell variable macro names, and its flag alone expected
 MBIST_FAULT_ARGS = +fault=$$macro +expected_fail=$$macro \
-  +fault_address=$$(( (macro * 160 + 37) % (macro == 12 ? 1024 : 2048) )) \
+  +fault_address=$$(( (macro * 160 + 37) % (macro == 12 ? $(TABLE_WORDS) : 2048) )) \
   +fault_bit=$$(( (macro * 5 + 3) % 64 )) +fault_value=$$(( macro % 2 ))
 
 # times the request is lowered and raised with rst_n low between a clean run and a faulty one
@@ -29,12 +39,12 @@ MBIST_TAG_TOGGLES = 1 2 3 4
 # written on every call, because a database named by NETSIM_DB may be older than the last netlist
 netsim-netlist:
 	mkdir -p $(NETSIM_DIR)
-	cd $(NETSIM_DIR) && NETSIM_DB=$(NETSIM_DB) NETSIM_NETLIST=$(NETSIM_DIR)/popa_rcr.v.part \
+	cd $(NETSIM_DIR) && NETSIM_DB=$(NETSIM_DB) NETSIM_NETLIST=$(NETSIM_DIR)/$(DESIGN).v.part \
 	  $(NETSIM_LAYOUT) $(NETSIM_ROOT)/scripts/write_netlist.tcl
-	mv $(NETSIM_DIR)/popa_rcr.v.part $(NETSIM_DIR)/popa_rcr.v
+	mv $(NETSIM_DIR)/$(DESIGN).v.part $(NETSIM_DIR)/$(DESIGN).v
 
 # a netlist given by NETLIST is taken as it stands
-ifeq ($(NETLIST),$(NETSIM_DIR)/popa_rcr.v)
+ifeq ($(NETLIST),$(NETSIM_DIR)/$(DESIGN).v)
 NETSIM_NETLIST_STEP = netsim-netlist
 endif
 

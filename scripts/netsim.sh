@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: scripts/netsim.sh scan|xcheck|mbist RUN NETLIST [PLUSARG ...]
+# NETSIM_TOP and NETSIM_MACROS name the design and its macros, popa_rcr's by default.
 set -u -o pipefail
 
 check=${1:?check}
@@ -12,6 +13,8 @@ netlist=$(realpath -m "$netlist")
 out=$(realpath -m "${NETSIM_OUT:-$root/build/netsim}/$check/$run")
 time_limit=${NETSIM_TIME_LIMIT:-900}
 vcd=${NETSIM_VCD:+$(realpath -m "$NETSIM_VCD")}
+top=${NETSIM_TOP:-popa_rcr}
+macros=${NETSIM_MACROS:-RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 mkdir -p "$out"
 log=$out/sim.log
 : >"$log"
@@ -30,33 +33,38 @@ finish() {
 started=$SECONDS
 
 case $check in
-  scan) top=scan_shift_tb ;;
-  xcheck|mbist) top=${check}_tb ;;
+  scan) bench=scan_shift_tb ;;
+  xcheck|mbist) bench=${check}_tb ;;
   *) finish FAIL "no check named $check" ;;
 esac
 
 if [[ -z ${NETSIM_SIM:-} ]]; then
   finish FAIL "no simulator command (NETSIM_SIM)"
 fi
-if [[ ! -r $netlist ]] || ! grep -q '^module popa_rcr\b' "$netlist" || ! grep -q '^endmodule' "$netlist"; then
-  finish FAIL "cannot read a popa_rcr netlist in $netlist"
+if [[ ! -r $netlist ]] || ! grep -q "^module $top\\b" "$netlist" || ! grep -q '^endmodule' "$netlist"; then
+  finish FAIL "cannot read a $top netlist in $netlist"
 fi
 
 kit=${PDK_ROOT:?PDK_ROOT}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog
 srams=$kit/sg13g2_sram/verilog
 benches=$root/tests/netlist
+names=$benches/$top.svh
+if [[ ! -r $names ]]; then
+  finish FAIL "no names of $top for the benches in $names"
+fi
 
 # models, with the supply pins that the netlist connects, so that a netlist written with them runs as it stands
-case $check in
-  scan|xcheck)
-    models=("$srams/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
-      "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-    ;;
-  mbist)
-    models=("$root/tb/models/RM_IHPSG13_1P_2048x64_c2_bm_bist.sv" "$root/tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv")
-    ;;
-esac
+models=()
+for macro in $macros; do
+  case $check in
+    scan|xcheck) models+=("$srams/$macro.v") ;;
+    mbist) models+=("$root/tb/models/$macro.sv") ;;
+  esac
+done
+if [[ $check != mbist ]]; then
+  models+=("$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+fi
 models+=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
 python3 "$root/scripts/supply_ports.py" "$netlist" "$out/models" "${models[@]}" --list "$out/models.f" 2>&1 | tee -a "$log"
 if [[ ${PIPESTATUS[0]} -ne 0 ]]; then
@@ -66,14 +74,15 @@ fi
 # sources
 {
   echo "+incdir+$benches"
+  echo "$names"
   case $check in
     scan|xcheck)
       echo "+define+FUNCTIONAL"
-      echo "$benches/$top.sv"
+      echo "$benches/$bench.sv"
       ;;
     mbist)
       echo "$root/tb/tb_fault_pkg.sv"
-      echo "$benches/$top.sv"
+      echo "$benches/$bench.sv"
       ;;
   esac
   cat "$out/models.f"
@@ -83,10 +92,11 @@ fi
 # chains from the netlist itself
 plusargs=("$@")
 if [[ $check == scan ]]; then
-  python3 "$root/scripts/scan_chains.py" "$netlist" \
-    --lib "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
-    --lib "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib" \
-    --lib "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib" \
+  libraries=(--lib "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
+  for macro in $macros; do
+    libraries+=(--lib "$kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib")
+  done
+  python3 "$root/scripts/scan_chains.py" "$netlist" "${libraries[@]}" \
     --table "$out/chains.tsv" --plusargs "$out/chains.f" --order "$out/order.tsv" 2>&1 | tee -a "$log"
   if [[ $? -ne 0 ]]; then
     finish FAIL "chain trace: $(grep -m1 '^MISS' "$log" || tail -n1 "$log")"
@@ -102,7 +112,7 @@ fi
 
 cd "$out"
 # shellcheck disable=SC2086
-timeout "$time_limit" $NETSIM_SIM "$top" -f "$out/files.f" "${plusargs[@]}" >>"$log" 2>&1
+timeout "$time_limit" $NETSIM_SIM "$bench" -f "$out/files.f" "${plusargs[@]}" >>"$log" 2>&1
 status=$?
 
 pass_word=$(tr '[:lower:]' '[:upper:]' <<<"$check")

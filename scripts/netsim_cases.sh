@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: scripts/netsim_cases.sh NETLIST
+# NETSIM_CORE is the prefix of the core's instance names, empty for popa_rcr.
 set -u -o pipefail
 
 netlist=${1:?netlist}
@@ -9,6 +10,7 @@ mkdir -p "$cases"
 export NETSIM_OUT=$cases
 fault=$root/tests/cases/netlist_fault.py
 run=$root/scripts/netsim.sh
+core=${NETSIM_CORE:-}
 survivors=0
 
 # every case must fail its check
@@ -38,7 +40,7 @@ flop_at_middle() {
 }
 
 flop_named() {
-  awk -v name="$1" 'index($3, name) == 1 {print $3; exit}' "$order"
+  awk -v name="$core$1" 'index($3, name) == 1 {print $3; exit}' "$order"
 }
 
 make_case() {

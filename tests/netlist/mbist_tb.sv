@@ -32,7 +32,7 @@ module mbist_tb;
   wire         tdo_en;
   wire  [16:0] scan_out;
 
-  popa_rcr dut (
+  `NETSIM_TOP dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (1'b0),
@@ -97,20 +97,20 @@ module mbist_tb;
     dump_cycle = clk_cycles;
     $dumpfile(activity_file);
     $dumpvars(0, dut);
-    wait (dut.\u_mbist.mbist_done  === 1'b1);
+    wait (`NETSIM_MBIST_DONE === 1'b1);
     $dumpoff;
     $dumpflush;
     $display("activity dumped for %0d clk cycles, from the request to done", clk_cycles - dump_cycle);
   endtask
 
-  assign element = {dut.\u_mbist.element[2] , dut.\u_mbist.element[1] , dut.\u_mbist.element[0] };
+  assign element = `NETSIM_MBIST_ELEMENT ;
 
   always @(element)
     if (dump_cycle >= 0)
       $display("march element counter %0d at clk cycle %0d of the dump", element, clk_cycles - dump_cycle);
 
   // done of the controller itself, so that a done read through the TAP can be matched to a finished run
-  always @(posedge dut.\u_mbist.mbist_done )
+  always @(posedge `NETSIM_MBIST_DONE )
     if (watch_done && controller_done_cycle < 0)
       controller_done_cycle = clk_cycles;
 

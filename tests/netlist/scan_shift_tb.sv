@@ -28,7 +28,7 @@ module scan_shift_tb;
   wire         tdo_en;
   wire  [16:0] scan_out;
 
-  popa_rcr dut (
+  `NETSIM_TOP dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (1'b0),

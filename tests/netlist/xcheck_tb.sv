@@ -3,7 +3,7 @@
 module xcheck_tb;
 
   localparam logic [3:0]  IDCODE_INSTRUCTION = 4'b0001;
-  localparam logic [31:0] IDCODE = 32'h3064_0001;
+  localparam logic [31:0] IDCODE = `NETSIM_IDCODE;
   localparam int          RUN_CYCLES = 1200;
 
   localparam realtime CLK_HALF_PERIOD = 5.882ns;
@@ -25,7 +25,7 @@ module xcheck_tb;
   wire         tdo_en;
   wire  [16:0] scan_out;
 
-  popa_rcr dut (
+  `NETSIM_TOP dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (1'b0),

@@ -1,0 +1,5 @@
+// names of popa_rcr_460 in its flat netlist, where the core stands as u_core
+`define NETSIM_TOP popa_rcr_460
+`define NETSIM_IDCODE 32'h1046_0001
+`define NETSIM_MBIST_DONE dut.\u_core.u_mbist.mbist_done 
+`define NETSIM_MBIST_ELEMENT {dut.\u_core.u_mbist.element[2] , dut.\u_core.u_mbist.element[1] , dut.\u_core.u_mbist.element[0] }
