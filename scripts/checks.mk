@@ -16,7 +16,7 @@ endif
 
 CHECK_TOOL ?= $(OPENROAD_EXE)
 CHECK_THREADS ?= 3
-CHECK_DIR = build/checks
+CHECK_DIR = $(DESIGN_BUILD)/checks
 CHECK_ENV = CHECK_INPUT=$(abspath $(DB)) CHECK_WORK=$(abspath $(CHECK_DIR))
 CHECK_COMMAND = $(CHECK_TOOL) -exit -no_splash -threads $(CHECK_THREADS)
 
@@ -56,7 +56,7 @@ check-ir: $(CHECK_IR_ACTIVITY_STEP)
 
 # the kit's density deck on the filled GDS, with TopMetal2's rules shown as the chip's
 DENSITY_GDS ?= $(FINAL_RESULTS)/6_final.gds
-DENSITY_TOP ?= popa_rcr
+DENSITY_TOP ?= $(DESIGN)
 DENSITY_THREADS ?= 4
 DENSITY_TIMEOUT ?= 4500
 check-density:
@@ -73,9 +73,11 @@ check-supply-pins:
 	  tee $(CHECK_DIR)/check_supply_pins.log
 
 # every check runs, and the target fails when any of them misses
+# The supply pins are held to release 1.1's, which only popa_rcr has.
+LAYOUT_CHECKS = clock decap spares supply $(if $(filter popa_rcr,$(DESIGN)),supply-pins) ir density
 check-layout:
 	status=0; \
-	for check in clock decap spares supply supply-pins ir density; do \
+	for check in $(LAYOUT_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; \
 	done; \
 	exit $$status
@@ -91,11 +93,11 @@ check-views:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	rm -f $(VIEWS_CHECK_DIR)/views_ports.tsv
 	set -o pipefail; status=0; \
-	$(CHECK_ENV) CHECK_LEF=$(abspath $(VIEWS_INPUT)/popa_rcr.lef) CHECK_PORTS=$(abspath $(VIEWS_CHECK_DIR))/views_ports.tsv \
+	$(CHECK_ENV) CHECK_LEF=$(abspath $(VIEWS_INPUT)/$(DESIGN).lef) CHECK_PORTS=$(abspath $(VIEWS_CHECK_DIR))/views_ports.tsv \
 	  $(CHECK_COMMAND) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/check_views_lef.log || status=1; \
 	python3 scripts/check_views.py --ports $(VIEWS_CHECK_DIR)/views_ports.tsv \
-	  $(foreach corner,$(VIEW_CORNERS),--view $(corner)=$(VIEWS_INPUT)/popa_rcr_$(corner).lib \
-	    --arrival $(corner)=$(VIEWS_INPUT)/popa_rcr_$(corner)_arrival.txt) \
+	  $(foreach corner,$(VIEW_CORNERS),--view $(corner)=$(VIEWS_INPUT)/$(DESIGN)_$(corner).lib \
+	    --arrival $(corner)=$(VIEWS_INPUT)/$(DESIGN)_$(corner)_arrival.txt) \
 	  --period clk=11.764 --period tck=100 $(foreach budget,$(VIEWS_BUDGETS),--budget '$(budget)') \
 	  --setup-uncertainty 0.35 --hold-uncertainty 0.05 --load 0.030 --port-slew $(VIEWS_PORT_SLEW) \
 	  2>&1 | tee $(VIEWS_CHECK_DIR)/check_views_lib.log || status=1; \
