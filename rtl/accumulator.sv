@@ -420,6 +420,10 @@ module accumulator #(
       (pending_pair < 3'(PAIRS)) && (10'(PAIRS) * 10'(pending_slot) + 10'(pending_pair) == pending_carrier);
   endproperty
 
+  property bank_configured;
+    @(posedge clk) disable iff (!rst_n) access_valid |-> (access_bank < 4'(2 * PAIRS));
+  endproperty
+
   property write_takes_valid_word;
     @(posedge clk) disable iff (!rst_n) ((access_valid && access_write) || write_fifo) |-> $past(write_due);
   endproperty
@@ -430,5 +434,6 @@ module accumulator #(
   assert property (credit_kept);
   assert property (write_takes_valid_word);
   assert property (bank_map_exact);
+  assert property (bank_configured);
 
 endmodule

@@ -131,11 +131,20 @@ module table_control #(
       !(writeback_valid && tile_read);
   endproperty
 
+  // the address drops the carrier's high bits, so every carrier that reaches the table must fit it
+  property carrier_in_table;
+    @(posedge clk) disable iff (!rst_n)
+      !(config_valid && 11'(config_carrier) >= 11'(WORDS)) &&
+      !(writeback_valid && 11'(writeback_carrier) >= 11'(WORDS)) &&
+      !(tile_read && 11'(beat_carrier) >= 11'(WORDS));
+  endproperty
+
   property clear_under_hold;
     @(posedge clk) disable iff (!rst_n) table_clear_request |-> (bist_hold || $past(bist_hold));
   endproperty
 
   assert property (single_request);
   assert property (clear_under_hold);
+  assert property (carrier_in_table);
 
 endmodule
