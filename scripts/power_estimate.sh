@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/power_estimate.sh OUT_DIR DB [SPEF]
+# POWER_TOP, POWER_BENCH_TOP and POWER_BENCH_FILES (its packages, then the file of its top) name the
+# design and its bench, popa_rcr's by default.
 set -u -o pipefail
 
 out=$(realpath -m "${1:?output folder}")
@@ -7,6 +9,9 @@ db=$(realpath -m "${2:?database}")
 spef=${3:+$(realpath -m "$3")}
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+top=${POWER_TOP:-popa_rcr}
+bench=${POWER_BENCH_TOP:-popa_rcr_tb}
+read -r -a bench_files <<<"${POWER_BENCH_FILES:-model/popa_rcr_model_pkg.sv model/stimulus_pkg.sv tb/tb_fault_pkg.sv tb/popa_rcr_tb_pkg.sv tb/popa_rcr_tb.sv}"
 time_limit=${POWER_TIME_LIMIT:-900}
 started=$SECONDS
 
@@ -32,7 +37,7 @@ mkdir -p "$out"
 rm -f "$saif"
 
 # netlist of the database, or one given by POWER_NETLIST as it stands
-netlist=$out/popa_rcr.v
+netlist=$out/$top.v
 if [[ -n ${POWER_NETLIST:-} ]]; then
   [[ -r $POWER_NETLIST ]] || fail "no netlist $POWER_NETLIST"
   cp "$POWER_NETLIST" "$netlist"
@@ -43,8 +48,8 @@ else
   mv "$netlist.part" "$netlist"
   echo "power-estimate: netlist of $db in $((SECONDS - started))s"
 fi
-if ! grep -q '^module popa_rcr\b' "$netlist" || ! grep -q '^endmodule' "$netlist"; then
-  fail "cannot read a popa_rcr netlist in $netlist"
+if ! grep -q "^module $top\\b" "$netlist" || ! grep -q '^endmodule' "$netlist"; then
+  fail "cannot read a $top netlist in $netlist"
 fi
 
 # the testbench on the netlist, with the bench's own sram models
@@ -52,17 +57,17 @@ kit=${PDK_ROOT:?PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 python3 "$root/scripts/supply_ports.py" "$netlist" "$out/models" \
   "$root"/tb/models/*.sv "$kit/sg13g2_udp.v" "$kit/sg13g2_stdcell.v" --list "$out/models.f" >"$out/models.log" 2>&1 ||
   fail "models: $(tail -n1 "$out/models.log")"
+last=$((${#bench_files[@]} - 1))
 {
-  printf '%s\n' "$root"/model/popa_rcr_model_pkg.sv "$root"/model/stimulus_pkg.sv \
-    "$root"/tb/tb_fault_pkg.sv "$root"/tb/popa_rcr_tb_pkg.sv
+  printf "$root/%s\n" "${bench_files[@]:0:last}"
   cat "$out/models.f"
   echo "$netlist"
-  echo "$root/tb/popa_rcr_tb.sv"
+  echo "$root/${bench_files[last]}"
 } >"$out/files.f"
 
 sim_started=$SECONDS
 # shellcheck disable=SC2086
-(cd "$out" && timeout "$time_limit" $POWER_SIM popa_rcr_tb -f "$out/files.f" +test=workload +period_ns=11.764 \
+(cd "$out" && timeout "$time_limit" $POWER_SIM "$bench" -f "$out/files.f" +test=workload +period_ns=11.764 \
   $POWER_ACTIVITY_ARGS) >"$out/sim.log" 2>&1
 status=$?
 [[ $status -ne 124 ]] || fail "testbench: time-out after ${time_limit}s"
