@@ -85,9 +85,9 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/popa_rcr_460/config.mk",
+    "config": "flow/popa_rcr_460.mk",
     "sdc": [
-      "constraints/popa_rcr_460.sdc"
+      "constraints/popa_rcr.sdc"
     ]
   },
   "goal": null,
