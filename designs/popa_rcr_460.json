@@ -60,7 +60,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 12,
+    "seconds": 16,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=traffic",

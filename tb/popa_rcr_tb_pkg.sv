@@ -101,14 +101,15 @@ package popa_rcr_tb_pkg;
   } beat_t;
 
   // Beats waiting for the ingress, and the tiles that fill them. The tiles of one combining group
-  // carry the same symbols, as repeats do.
+  // carry the same symbols, as repeats do. The arrays span every code of in_carrier, and only the
+  // configuration's carriers get a builder.
   class ingress_source;
 
     beat_t       queue [$];
-    tile_builder builder [];
-    symbols_t    symbols [];
-    int          repeats [];
-    int          index [];
+    tile_builder builder [1024];
+    symbols_t    symbols [1024];
+    int          repeats [1024];
+    int          index [1024];
     int          gaps [84];
     int          carriers;
     int          seed;
@@ -117,10 +118,6 @@ package popa_rcr_tb_pkg;
     function new(int seed, int carriers = 640);
       this.seed = seed;
       this.carriers = carriers;
-      builder = new[carriers];
-      symbols = new[carriers];
-      repeats = new[carriers];
-      index = new[carriers];
       tiles_sent = 0;
       foreach (repeats[carrier]) begin
         repeats[carrier] = 1;
