@@ -38,6 +38,16 @@ module popa_rcr #(
   localparam int BANKS           = 2 * PAIRS;
   localparam int CHANNEL_1_BANKS = 2 * CHANNEL_1_PAIRS;
   localparam int TABLE_BITS      = $clog2(TABLE_WORDS);
+  localparam int SLOTS           = (CARRIERS + PAIRS - 1) / PAIRS;
+  localparam int RECIPROCAL      = (4096 + PAIRS - 1) / PAIRS;
+
+  // more banks than the tap reports, slots past a bank's 2048 words, carriers past the
+  // table or a bank map whose reciprocal is not exact for every carrier
+  if (!(LANES inside {1, 2}) || PAIRS > 6 || CHANNEL_1_PAIRS >= PAIRS || SLOTS > 113 ||
+      CARRIERS > TABLE_WORDS || !(TABLE_WORDS inside {512, 1024}) ||
+      (CARRIERS - 1) * (RECIPROCAL * PAIRS - 4096) >= 4096) begin : gen_unsupported
+    $error("popa_rcr: configuration outside what the units hold");
+  end
 
   // core reset
   logic core_rst_n;
