@@ -96,6 +96,7 @@ equivalence-2.0:
 # The own checks also run after a failed sign-off, and the target fails if any failed.
 # The netlist simulations run on the netlist handed over in the views.
 # The derivative has no release to keep, so it skips both rebuilds, equivalence-2.0 and check-lef.
+# The recipe calls make, so make -n runs it too, sign-off included.
 SIGNOFF_ARGS ?=
 ifeq ($(DESIGN),popa_rcr)
 SIGNOFF_LOG = build/signoff.log
