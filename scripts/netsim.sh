@@ -66,7 +66,7 @@ if [[ $check != mbist ]]; then
   models+=("$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 fi
 models+=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
-python3 "$root/scripts/supply_ports.py" "$netlist" "$out/models" "${models[@]}" --list "$out/models.f" 2>&1 | tee -a "$log"
+python3 "$root/scripts/supply_ports.py" "$netlist" "$out/models" "${models[@]}" --top "$top" --list "$out/models.f" 2>&1 | tee -a "$log"
 if [[ ${PIPESTATUS[0]} -ne 0 ]]; then
   finish FAIL "models: $(tail -n1 "$log")"
 fi
@@ -96,7 +96,7 @@ if [[ $check == scan ]]; then
   for macro in $macros; do
     libraries+=(--lib "$kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib")
   done
-  python3 "$root/scripts/scan_chains.py" "$netlist" "${libraries[@]}" \
+  python3 "$root/scripts/scan_chains.py" "$netlist" --top "$top" "${libraries[@]}" \
     --table "$out/chains.tsv" --plusargs "$out/chains.f" --order "$out/order.tsv" 2>&1 | tee -a "$log"
   if [[ $? -ne 0 ]]; then
     finish FAIL "chain trace: $(grep -m1 '^MISS' "$log" || tail -n1 "$log")"

@@ -55,7 +55,7 @@ fi
 # the testbench on the netlist, with the bench's own sram models
 kit=${PDK_ROOT:?PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 python3 "$root/scripts/supply_ports.py" "$netlist" "$out/models" \
-  "$root"/tb/models/*.sv "$kit/sg13g2_udp.v" "$kit/sg13g2_stdcell.v" --list "$out/models.f" >"$out/models.log" 2>&1 ||
+  "$root"/tb/models/*.sv "$kit/sg13g2_udp.v" "$kit/sg13g2_stdcell.v" --top "$top" --list "$out/models.f" >"$out/models.log" 2>&1 ||
   fail "models: $(tail -n1 "$out/models.log")"
 last=$((${#bench_files[@]} - 1))
 {
