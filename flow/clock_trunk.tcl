@@ -25,14 +25,17 @@ proc add_clock_buffer {name master x y input_net} {
   return $output_net
 }
 
-# logic regions: the core edges and the channels between bank columns, west to east
+# logic regions: the core edges and the channels between bank columns, west to east, and a column
+# that holds fewer banks than the others, whose empty slot is logic
 set columns {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {gen_bank} [$inst getName]]} {
     lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    dict incr column_count [lindex $columns end]
   }
 }
 set columns [lsort -integer -index 0 -unique $columns]
+set full_column [tcl::mathfunc::max {*}[dict values $column_count]]
 set edges [list [$core xMin]]
 foreach column $columns {
   lappend edges {*}$column
@@ -44,7 +47,14 @@ foreach {low high} $edges {
     lappend ::regions [list $low $high]
   }
 }
-set ::region_names {west channel_1 channel_2 east}
+foreach column $columns {
+  if {[dict get $column_count $column] < $full_column} {
+    lappend ::regions $column
+  }
+}
+set ::regions [lsort -integer -index 0 $::regions]
+set ::region_names [expr {[info exists ::env(CLOCK_REGIONS)] && $::env(CLOCK_REGIONS) ne "" ? $::env(CLOCK_REGIONS) \
+  : {west channel_1 channel_2 east}}]
 if {[llength $::regions] != [llength $::region_names]} {
   error "clock_trunk: found [llength $::regions] logic regions, not [llength $::region_names]"
 }

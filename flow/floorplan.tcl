@@ -9,6 +9,10 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
 # standard-cell area with every flop at its scan twin
 set cell_area 0.0
 set flop_count 0
@@ -27,8 +31,8 @@ foreach inst [$block getInsts] {
 }
 
 # macro sizes as placed, turned by 90 degrees
-set bank_master [$db findMaster RM_IHPSG13_1P_2048x64_c2_bm_bist]
-set table_master [$db findMaster RM_IHPSG13_1P_1024x64_c2_bm_bist]
+set bank_master [$db findMaster [setting BANK_MASTER RM_IHPSG13_1P_2048x64_c2_bm_bist]]
+set table_master [$db findMaster [setting TABLE_MASTER RM_IHPSG13_1P_1024x64_c2_bm_bist]]
 foreach master [list $bank_master $table_master] {
   if {$master eq "NULL" || ![info exists macros($master)]} {
     error "floorplan: the netlist lacks an SRAM of the plan"
@@ -36,8 +40,9 @@ foreach master [list $bank_master $table_master] {
 }
 set bank_count [llength $macros($bank_master)]
 set table_count [llength $macros($table_master)]
-if {$bank_count != 12 || $table_count != 1} {
-  error "floorplan: expected 12 banks and 1 carrier table, found $bank_count and $table_count"
+set planned_banks [expr {[llength [setting BANK_SLOTS {1 0 2 0 1 1 2 1 1 2 2 2 3 0 4 0 3 1 4 1 3 2 4 2}]] / 2}]
+if {$bank_count != $planned_banks || $table_count != 1} {
+  error "floorplan: expected $planned_banks banks and 1 carrier table, found $bank_count and $table_count"
 }
 set bank_width [expr {double([$bank_master getHeight]) / $dbu}]
 set bank_height [expr {double([$bank_master getWidth]) / $dbu}]
@@ -57,7 +62,15 @@ set column_width [expr {$bank_width + 2 * $halo}]
 set table_blocked [expr {($table_width + $halo) * ($table_height + $corridor / 2.0)}]
 set growth $::env(PLACEMENT_AREA_GROWTH)
 set placeable [expr {$cell_area * $growth / $utilization}]
-set core_width [snap_up [expr {($placeable + $table_blocked) / $rows_height + 4 * $column_width}] $site_width]
+set table_place [setting TABLE_PLACE west]
+if {$table_place eq "west"} {
+  set core_width [snap_up [expr {($placeable + $table_blocked) / $rows_height + 4 * $column_width}] $site_width]
+} else {
+  # the table stands in an empty bank slot, so the banks and the planned widths of the channels and
+  # the band set the width, and the utilization follows from it
+  set region_width [tcl::mathop::+ {*}[dict values [setting REGION_SHARES {}]]]
+  set core_width [snap_up [expr {4 * $column_width + $region_width}] $site_width]
+}
 
 set margin_x [snap_up $::env(CORE_MARGIN) $site_width]
 set margin_y [snap_up $::env(CORE_MARGIN) $row_height]
@@ -66,7 +79,11 @@ set derived_die [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_heig
 puts "floorplan: cell area with $flop_count scan flops [format %.0f $cell_area] um2"
 puts "floorplan: placeable rows [format %.0f $cell_area] x $growth after placement / [format %.2f $utilization] = [format %.0f $placeable] um2"
 puts "floorplan: rows 3 x [format %.2f $bank_height] + 2 x $corridor = [format %.2f $rows_height] um high, core [format %.2f $core_height] um with the supply bars"
-puts "floorplan: core width ([format %.0f $placeable] + [format %.0f $table_blocked]) / [format %.2f $rows_height] + 4 x [format %.2f $column_width] = [format %.2f $core_width] um"
+if {$table_place eq "west"} {
+  puts "floorplan: core width ([format %.0f $placeable] + [format %.0f $table_blocked]) / [format %.2f $rows_height] + 4 x [format %.2f $column_width] = [format %.2f $core_width] um"
+} else {
+  puts "floorplan: core width 4 x [format %.2f $column_width] + [format %.2f $region_width] of channels and band = [format %.2f $core_width] um"
+}
 puts "floorplan: this netlist would give a die of [format %.2f [lindex $derived_die 2]] x [format %.2f [lindex $derived_die 3]] um"
 
 # The outline was fixed at the RTL freeze and is taken as committed (DIE_AREA, CORE_AREA), whatever
@@ -83,7 +100,9 @@ if {abs($core_height - ($rows_height + 2 * $bar_zone)) > 0.001} {
 }
 puts "floorplan: die [format %.2f [lindex $die_area 2]] x [format %.2f [lindex $die_area 3]] um (committed), aspect [format %.3f [expr {[lindex $die_area 2] / [lindex $die_area 3]}]]"
 
-if {$core_width - 4 * $column_width - $table_width - $halo < 4 * $::env(LOGIC_REGION_MIN)} {
+set region_count [expr {$table_place eq "west" ? 4 : [dict size [setting REGION_SHARES {}]]}]
+set table_column [expr {$table_place eq "west" ? $table_width + $halo : 0.0}]
+if {$core_width - 4 * $column_width - $table_column < $region_count * $::env(LOGIC_REGION_MIN)} {
   error "floorplan: the logic regions would be narrower than $::env(LOGIC_REGION_MIN) um"
 }
 

@@ -1,6 +1,27 @@
-FLOW_CONFIG := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))config.mk)
-FLOW_RESULTS = $(abspath build/flow_b/results/ihp-sg13g2/popa_rcr/base)
-FLOW_LOGS = $(abspath build/flow_b/logs/ihp-sg13g2/popa_rcr/base)
+# the layout of each design: popa_rcr from config.mk, any other level from a file of its own that
+# may include config.mk and set what differs
+DESIGN ?= popa_rcr
+FLOW_DIR_PATH := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ifeq ($(DESIGN),popa_rcr)
+FLOW_CONFIG := $(FLOW_DIR_PATH)/config.mk
+FLOW_WORK = build/flow_b
+VIEWS_DIR = $(abspath build/views)
+VIEWS_LOG_DIR = $(abspath build/views_logs)
+FLOW_SRAMS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+else
+FLOW_CONFIG := $(FLOW_DIR_PATH)/$(DESIGN).mk
+FLOW_WORK = build/$(DESIGN)/flow
+VIEWS_DIR = $(abspath build/$(DESIGN)/views)
+VIEWS_LOG_DIR = $(abspath build/$(DESIGN)/views_logs)
+FLOW_SRAMS = $(FLOW_SRAMS_$(DESIGN))
+# the own checks read the design's macros and count them
+export CHECK_MACROS = $(FLOW_SRAMS)
+export CHECK_MACRO_COUNT = $(FLOW_MACRO_COUNT_$(DESIGN))
+endif
+FLOW_SRAMS_popa_rcr_460 = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+FLOW_MACRO_COUNT_popa_rcr_460 = 11
+FLOW_RESULTS = $(abspath $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base)
+FLOW_LOGS = $(abspath $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/base)
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG)
 # the copied netlist is never made again within one call, or every stage would run anew
 LAYOUT_KEEP_NETLIST = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -89,7 +110,7 @@ layout-final: layout-route
 
 # fill of every layer but TopMetal2 from the merged layout into the final GDS, one process a part
 # (Activ and GatPoly, then the GDS layers of Metal1 to Metal5 and TopMetal1)
-FILL_DIR = $(abspath build/flow_b/objects/fill)
+FILL_DIR = $(abspath $(FLOW_WORK)/objects/fill)
 FILL_PARTS = feol 8 10 30 50 67 126
 FILL_PYTHON = $(or $(PYTHON_EXE),python3)
 layout-fill:
@@ -116,10 +137,10 @@ layout-final-check:
 # a small picture of the routed block, drawn by OpenROAD from the final DEF
 PICTURE_RESULTS ?= $(FLOW_RESULTS)
 layout-picture:
-	cd build/flow_b && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_RESULTS)/6_final.def \
-	  PICTURE_FILE=$(abspath build/flow_b/final.png) PICTURE_RESOLUTION=4.0 \
+	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_RESULTS)/6_final.def \
+	  PICTURE_FILE=$(abspath $(FLOW_WORK)/final.png) PICTURE_RESOLUTION=4.0 \
 	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  ADDITIONAL_LEFS="$(foreach name,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(name).lef)" \
+	  ADDITIONAL_LEFS="$(foreach name,$(FLOW_SRAMS),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(name).lef)" \
 	  openroad -no_splash -exit $(abspath flow/picture.tcl)
 
 layout-check:
@@ -127,21 +148,19 @@ layout-check:
 	  CHECK_INPUT=$(or $(CHECK_INPUT),$(FLOW_RESULTS)/3_place.odb)
 
 layout-clean:
-	rm -rf build/flow_b/results build/flow_b/logs build/flow_b/reports build/flow_b/objects
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
 # hand-off views of the handed-over layout, each timing view in a session of its own with one corner loaded
-VIEWS_DIR = $(abspath build/views)
-# the logs stay beside the views, so that the layout's run folder is only read
-VIEWS_LOG_DIR = $(abspath build/views_logs)
+# the logs stay beside the views (VIEWS_LOG_DIR), so that the layout's run folder is only read
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func mbist shift
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 VIEW_LIBS_slow = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach name,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(PLATFORM_LIB)/$(name)_slow_1p08V_125C.lib)
+  $(foreach name,$(FLOW_SRAMS),$(PLATFORM_LIB)/$(name)_slow_1p08V_125C.lib)
 VIEW_LIBS_typ = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach name,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(PLATFORM_LIB)/$(name)_typ_1p20V_25C.lib)
+  $(foreach name,$(FLOW_SRAMS),$(PLATFORM_LIB)/$(name)_typ_1p20V_25C.lib)
 VIEW_LIBS_fast = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(foreach name,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(PLATFORM_LIB)/$(name)_fast_1p32V_m55C.lib)
+  $(foreach name,$(FLOW_SRAMS),$(PLATFORM_LIB)/$(name)_fast_1p32V_m55C.lib)
 
 views:
 	test -f $(FINAL_RESULTS)/6_final.odb && test -f $(FINAL_RESULTS)/6_final.gds
@@ -153,10 +172,10 @@ views:
 	  $(LAYOUT_FLOW) $(LAYOUT_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/views_arrival.tcl) \
 	  LOG_DIR=$(VIEWS_LOG_DIR) RUN_LOG_NAME_STEM=views_arrival_$(corner) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(corner) \
 	  VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))" VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb || exit 1;)
-	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/popa_rcr.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	$(foreach mode,$(VIEW_MODES),$(LAYOUT_FLOW) $(LAYOUT_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
 	  LOG_DIR=$(VIEWS_LOG_DIR) RUN_LOG_NAME_STEM=views_sdc_$(mode) VIEW_MODE=$(mode) VIEW_LIB_FILES="$(VIEW_LIBS_typ)" \
-	  VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/popa_rcr_typ.spef \
-	  VIEW_SDC=$(abspath constraints/$(mode).sdc) VIEW_SDC_OUTPUT=$(VIEWS_DIR)/popa_rcr_$(mode).sdc || exit 1;)
+	  VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_typ.spef \
+	  VIEW_SDC=$(abspath constraints/$(mode).sdc) VIEW_SDC_OUTPUT=$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc || exit 1;)
 	rm -rf $(VIEWS_DIR)/work
 	ls -l $(VIEWS_DIR)

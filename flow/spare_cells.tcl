@@ -6,9 +6,11 @@ set reach $::env(SPARE_GRID_REACH)
 
 # logic regions between the bank columns, and the height of the rows
 set columns {}
+set column_banks [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {gen_bank} [$inst getName]]} {
     lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    dict lappend column_banks [lindex $columns end] [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
   }
 }
 set edges [list [$core xMin]]
@@ -18,24 +20,44 @@ foreach column [lsort -integer -index 0 -unique $columns] {
 lappend edges [$core xMax]
 set rows_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
 set rows_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
-set rows_height [expr {double($rows_top - $rows_bottom) / $dbu}]
+
+# regions: the full height between the columns, and the empty slots of a column that holds fewer
+# banks than the others
+set areas {}
+foreach {low high} $edges {
+  lappend areas [list $low $high $rows_bottom $rows_top]
+}
+set full_column [tcl::mathfunc::max {*}[lmap {column stack} $column_banks {llength $stack}]]
+foreach column [lsort -integer -index 0 -unique $columns] {
+  set stack [lsort -integer -index 0 [dict get $column_banks $column]]
+  if {[llength $stack] == $full_column} {
+    continue
+  }
+  set bottom $rows_bottom
+  foreach bank [concat $stack [list [list $rows_top $rows_top]]] {
+    lappend areas [list {*}$column $bottom [lindex $bank 0]]
+    set bottom [lindex $bank 1]
+  }
+}
 
 # a grid of groups in each region, spaced so that every row site is within reach of one
 # the pitch keeps a fifth of the reach in hand for the width of a group and the legalizer
 set points {}
-foreach {low high} $edges {
+foreach area $areas {
+  lassign $area low high bottom top
   set width [expr {double($high - $low) / $dbu}]
-  if {$width < $::env(LOGIC_REGION_MIN)} {
+  set height [expr {double($top - $bottom) / $dbu}]
+  if {$width < $::env(LOGIC_REGION_MIN) || $height < $::env(LOGIC_REGION_MIN)} {
     continue
   }
   set columns_here [expr {int(ceil($width / $reach))}]
   set half_x [expr {$width / $columns_here / 2.0}]
   set pitch_y [expr {2.0 * sqrt(0.64 * $reach * $reach - $half_x * $half_x)}]
-  set rows_here [expr {int(ceil($rows_height / $pitch_y))}]
+  set rows_here [expr {int(ceil($height / $pitch_y))}]
   for {set i 0} {$i < $columns_here} {incr i} {
     for {set j 0} {$j < $rows_here} {incr j} {
       lappend points [list [expr {double($low) / $dbu + (2 * $i + 1) * $half_x}] \
-        [expr {double($rows_bottom) / $dbu + ($j + 0.5) * $rows_height / $rows_here}]]
+        [expr {double($bottom) / $dbu + ($j + 0.5) * $height / $rows_here}]]
     }
   }
 }

@@ -12,7 +12,7 @@ proc setting {name default} {
 
 # slow corner libraries and the design
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
-set macros {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+set macros [setting CHECK_MACROS {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}]
 set project [file dirname [file dirname [file normalize [info script]]]]
 set sdc [setting CHECK_SDC $project/constraints/func.sdc]
 set spef [setting CHECK_SPEF ""]

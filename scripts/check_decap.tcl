@@ -17,7 +17,11 @@ if {[catch {
   if {[file extension $input] eq ".def"} {
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
-    foreach macro {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
+    set macros {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+    if {[info exists ::env(CHECK_MACROS)] && $::env(CHECK_MACROS) ne ""} {
+      set macros $::env(CHECK_MACROS)
+    }
+    foreach macro $macros {
       read_lef $platform/lef/$macro.lef
     }
     read_def $input

@@ -14,6 +14,11 @@ proc setting {name} {
   return $::env($name)
 }
 
+# a target of the plan that a design's flow settings may give, else popa_rcr's
+proc target {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
 # design as placed
 set input [setting CHECK_INPUT]
 if {[catch {
@@ -124,7 +129,16 @@ if {$top_shapes > 0} {
   miss "$top_shapes shapes on TopMetal2"
 }
 
-# macros: found by master, banks numbered by name
+# macros: found by master, banks numbered by name, each bank's column and row from the plan
+set bank_master [target BANK_MASTER RM_IHPSG13_1P_2048x64_c2_bm_bist]
+set table_master [target TABLE_MASTER RM_IHPSG13_1P_1024x64_c2_bm_bist]
+set slots [target BANK_SLOTS {1 0 2 0 1 1 2 1 1 2 2 2 3 0 4 0 3 1 4 1 3 2 4 2}]
+set numbers {}
+set column_banks [dict create 1 {} 2 {} 3 {} 4 {}]
+foreach {column row} $slots {
+  lappend numbers [llength $numbers]
+  dict lappend column_banks $column [list [lindex $numbers end] $row]
+}
 set banks [dict create]
 set tables {}
 set macros {}
@@ -134,16 +148,16 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
   set master [[$inst getMaster] getName]
-  if {$master eq "RM_IHPSG13_1P_2048x64_c2_bm_bist" && [regexp {gen_bank\\?\[(\d+)\\?\]} [$inst getName] -> number]} {
+  if {$master eq $bank_master && [regexp {gen_bank\\?\[(\d+)\\?\]} [$inst getName] -> number]} {
     dict set banks $number $inst
-  } elseif {$master eq "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
+  } elseif {$master eq $table_master} {
     lappend tables $inst
   } else {
     miss "macro [$inst getName] ($master) is not in the plan"
   }
 }
-if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7 8 9 10 11} || [llength $tables] != 1} {
-  puts "MISS expected banks 0 to 11 and one carrier table, found banks [lsort -integer [dict keys $banks]] and [llength $tables] tables"
+if {[lsort -integer [dict keys $banks]] ne $numbers || [llength $tables] != 1} {
+  puts "MISS expected banks 0 to [lindex $numbers end] and one carrier table, found banks [lsort -integer [dict keys $banks]] and [llength $tables] tables"
   exit 1
 }
 set table [lindex $tables 0]
@@ -185,28 +199,45 @@ foreach inst $macros {
   }
 }
 
-# columns west to east: 0 2 4 pins east, 1 3 5 pins west, 6 8 10 pins east, 7 9 11 pins west
-set column_banks {1 {0 2 4} 2 {1 3 5} 3 {6 8 10} 4 {7 9 11}}
-dict for {column numbers} $column_banks {
+# columns west to east: the odd ones with pins east, the even ones with pins west; rows south to north
+dict for {column members} $column_banks {
   set expected [expr {$column % 2 == 1 ? "east" : "west"}]
   set xs {}
-  foreach number $numbers {
+  set ys {}
+  foreach member [lsort -integer -index 1 $members] {
+    lassign $member number row
     set inst [dict get $banks $number]
     lappend xs [[$inst getBBox] xMin]
+    lappend ys [[$inst getBBox] yMin]
     if {[pin_side $inst] ne $expected} {
       miss "bank $number faces its pins [pin_side $inst], not $expected"
     }
   }
   if {[llength [lsort -unique $xs]] != 1} {
-    miss "banks $numbers do not stand in one column"
+    miss "banks [lmap member $members {lindex $member 0}] do not stand in one column"
+  }
+  if {$ys ne [lsort -integer -unique $ys]} {
+    miss "banks [lmap member $members {lindex $member 0}] do not stand in their rows south to north"
   }
   set column_x($column) [lindex $xs 0]
 }
 if {!($column_x(1) < $column_x(2) && $column_x(2) < $column_x(3) && $column_x(3) < $column_x(4))} {
   miss "bank columns are out of order west to east"
 }
-if {[pin_side $table] ne "east" || [[$table getBBox] xMax] > $column_x(1)} {
-  miss "the carrier table is not in the west column with its pins east"
+set table_box [$table getBBox]
+if {[target TABLE_PLACE west] eq "west"} {
+  if {[pin_side $table] ne "east" || [$table_box xMax] > $column_x(1)} {
+    miss "the carrier table is not in the west column with its pins east"
+  }
+} else {
+  # the empty slot of column 1, between the banks below and above it
+  set column_1 [lmap member [lsort -integer -index 1 [dict get $column_banks 1]] {[dict get $banks [lindex $member 0]] getBBox}]
+  set slot_low [[lindex $column_1 0] yMax]
+  set slot_high [[lindex $column_1 end] yMin]
+  if {[pin_side $table] ne "east" || [$table_box xMin] < [$core xMin] || [$table_box xMax] > [[lindex $column_1 0] xMax] \
+      || [$table_box yMin] < $slot_low || [$table_box yMax] > $slot_high} {
+    miss "the carrier table is not in the empty slot of column 1 with its pins east"
+  }
 }
 
 # halos and keep-outs
@@ -226,8 +257,14 @@ foreach blockage [$block getBlockages] {
     lappend keep_outs [corners [$blockage getBBox]]
   }
 }
-dict for {column numbers} $column_banks {
-  foreach {lower upper} [list {*}[lrange $numbers 0 1] {*}[lrange $numbers 1 2]] {
+dict for {column members} $column_banks {
+  set members [lsort -integer -index 1 $members]
+  for {set i 1} {$i < [llength $members]} {incr i} {
+    lassign [lindex $members $i-1] lower lower_row
+    lassign [lindex $members $i] upper upper_row
+    if {$upper_row - $lower_row != 1} {
+      continue
+    }
     set low [[dict get $banks $lower] getBBox]
     set high [[dict get $banks $upper] getBBox]
     set corridor [list [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
@@ -272,13 +309,14 @@ if {$intruders > 0} {
 }
 set utilization [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0}]
 set target [setting PLACEABLE_UTILIZATION]
+set planned [target PLANNED_UTILIZATION 52]
 puts [format "placeable utilization %.2f%% (cells %.0f um2 over rows %.0f um2), target %s%%" \
   $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] $target]
-if {$target != 52} {
-  miss "PLACEABLE_UTILIZATION is $target, not 52"
+if {$target != $planned} {
+  miss "PLACEABLE_UTILIZATION is $target, not $planned"
 }
-if {abs($utilization - 52.0) > 2.0} {
-  miss [format "placeable utilization %.2f%% is outside 52 +- 2%%" $utilization]
+if {abs($utilization - $planned) > 2.0} {
+  miss [format "placeable utilization %.2f%% is outside $planned +- 2%%" $utilization]
 }
 
 # pins by side
@@ -289,8 +327,8 @@ proc side {box} {
     south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
   return [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
 }
-set channel_west [tcl::mathfunc::max {*}[lmap number {0 2 4} {[[dict get $banks $number] getBBox] xMax}]]
-set channel_east [tcl::mathfunc::min {*}[lmap number {1 3 5} {[[dict get $banks $number] getBBox] xMin}]]
+set channel_west [tcl::mathfunc::max {*}[lmap member [dict get $column_banks 1] {[[dict get $banks [lindex $member 0]] getBBox] xMax}]]
+set channel_east [tcl::mathfunc::min {*}[lmap member [dict get $column_banks 2] {[[dict get $banks [lindex $member 0]] getBBox] xMin}]]
 set supply_pins [dict create VDD {} VSS {}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

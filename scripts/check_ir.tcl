@@ -12,7 +12,7 @@ proc setting {name default} {
 
 # typical corner libraries and the design
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
-set macros {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+set macros [setting CHECK_MACROS {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}]
 set project [file dirname [file dirname [file normalize [info script]]]]
 set case [setting IR_CASE workload]
 if {$case ni {workload mbist}} {
@@ -111,8 +111,9 @@ if {$spef ne ""} {
 
 # activity: the testbench's file, or an estimate with explicit macro access rates when asked for
 set macro_insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-if {[llength $macro_insts] != 13} {
-  miss "[llength $macro_insts] macros, not 13"
+set macro_count [setting CHECK_MACRO_COUNT 13]
+if {[llength $macro_insts] != $macro_count} {
+  miss "[llength $macro_insts] macros, not $macro_count"
 }
 if {$activity ne "estimate"} {
   set scope [setting IR_ACTIVITY_SCOPE ""]
