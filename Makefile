@@ -21,7 +21,7 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.odb.def
 CI_DIR = $(DESIGN_BUILD)/ci
 PLACED_NETLIST = $(CI_DIR)/$(DESIGN)_placed.v
 
-.PHONY: help lint model-check bench function placed-netlist placed-equivalence equivalence-2.0 early ci signoff
+.PHONY: help lint model-check bench function placed-netlist placed-equivalence equivalence-2.0 early ci signoff signoff-460
 
 help:
 	@echo "DESIGN=popa_rcr_460      any target below for the one-lane derivative (popa_rcr by default)"
