@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Write a copy of a placed DEF with one bank turned the other way, so that its pins face away from its channel.
+The bank's name may carry the derivative's top instance as a prefix (u_core.gen_bank[3]...).
 
 The floorplan check must reject the copy. Usage: flip_macro.py PLACED.def BAD.def [BANK]
 """
@@ -13,7 +14,7 @@ def main():
     source, target = sys.argv[1], sys.argv[2]
     bank = sys.argv[3] if len(sys.argv) > 3 else "3"
     pattern = re.compile(
-        r"^(\s*- gen_bank\\\[" + bank + r"\\\]\.u_bank_if\.u_sram\.u_macro RM_\S+ \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )(\w+)(.*)$"
+        r"^(\s*- (?:\w+\.)?gen_bank\\\[" + bank + r"\\\]\.u_bank_if\.u_sram\.u_macro RM_\S+ \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )(\w+)(.*)$"
     )
     turned = 0
     with open(source) as text:
