@@ -47,9 +47,11 @@ foreach {low high} $edges {
     lappend ::regions [list $low $high]
   }
 }
+set slots {}
 foreach column $columns {
   if {[dict get $column_count $column] < $full_column} {
     lappend ::regions $column
+    lappend slots $column
   }
 }
 set ::regions [lsort -integer -index 0 $::regions]
@@ -184,12 +186,16 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # trunk from the clock pin east across the block, one tap a region
+# An empty bank slot takes its spine and gate branch from the trunk stage before it instead of a stage
+# of its own, because every stage in the chain delays the east band, which sets the target of the pads.
 set trunk_net [add_clock_buffer clock_root sg13g2_buf_16 [expr {[microns [$core xMin]] + 4}] $trunk_y $clock_net]
 set tree_nets {}
 foreach name $::region_names region $::regions {
   lassign $region low high
   set x [microns [expr {($low + $high) / 2}]]
-  set trunk_net [add_clock_buffer clock_trunk_$name sg13g2_buf_16 $x $trunk_y $trunk_net]
+  if {$region ni $slots} {
+    set trunk_net [add_clock_buffer clock_trunk_$name sg13g2_buf_16 $x $trunk_y $trunk_net]
+  }
   if {[llength $spine_sinks($name)] > 0} {
     set spine_net [add_clock_buffer clock_spine_$name sg13g2_buf_8 $x $trunk_y $trunk_net]
     foreach iterm $spine_sinks($name) {

@@ -29,8 +29,11 @@ export TABLE_OFFSET = 100
 export PIN_LIST = $(FLOW_DIR)/popa_rcr_460_pins.tsv
 
 # placement
-# a little above the rows' 42 %
+# a little above the rows' 43 %
 export PLACE_DENSITY = 0.50
 
 # clock tree
 export CLOCK_REGIONS = slot_1 channel_1 slot_2 channel_2 east
+# A pad drives the next pad or the top buffer of its tree, which the smallest buffer does as well. With
+# buf_8 the pads filled the east band's rows at the trunk (full-1: 999 pads, a decap window at 3.45 %).
+export CLOCK_PAD_CELL = sg13g2_buf_2

@@ -62,6 +62,32 @@ foreach area $areas {
   }
 }
 
+# A macro other than a bank in an empty slot, such as the carrier table, takes a group at each corner
+# outside its halo, because the groups planned on it are legalized away and the corridors at its ends
+# would be out of reach.
+set group_width 0.0
+foreach master_name [concat sg13g2_tielo sg13g2_tiehi $::env(SPARE_CELLS)] {
+  set group_width [expr {$group_width + double([[$db findMaster $master_name] getWidth]) / $dbu}]
+}
+set slot_areas [lrange $areas [expr {[llength $edges] / 2}] end]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [regexp {gen_bank} [$inst getName]] || [$inst getHalo] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $slot_areas {
+    lassign $area low high bottom top
+    if {[$box xMin] >= $low && [$box xMax] <= $high && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+      set margin [expr {double(max([[$inst getHalo] xMin], [[$inst getHalo] yMin])) / $dbu}]
+      set west [expr {double([$box xMin]) / $dbu - $margin - $group_width}]
+      set east [expr {double([$box xMax]) / $dbu + $margin}]
+      set south [expr {double([$box yMin]) / $dbu}]
+      set north [expr {double([$box yMax]) / $dbu - double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+      lappend points [list $west $south] [list $east $south] [list $west $north] [list $east $north]
+    }
+  }
+}
+
 # each group: the gates, a flop and a buffer, every input tied
 set group 0
 set fixed {}
