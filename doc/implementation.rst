@@ -470,3 +470,104 @@ The bank interfaces' flops fell from 3.229 to 0.395 mW, the accumulator's from
 2.091 to 1.378 mW, the channels' from 0.893 to 0.550 mW and the parser's from
 0.656 to 0.478 mW. The balancing pads rose from 448 (0.690 mW) to 755
 (0.954 mW), because every new gated tree is padded up to the latest one.
+
+Floorplan of popa_rcr_460
+-------------------------
+
+The derivative keeps popa_rcr's bank grid: the same rotated banks (626.7 um
+wide, 784.48 um tall, pin edges vertical), four bank columns of 646.70 um and
+three rows, so that each bank pair faces its channel across the same width.
+Ten banks leave two slots of the grid empty, the middle row of columns 1 and 2.
+Those slots and channel 1 between them form the logic region, 816.22 um tall,
+at mid-height on the west edge. There is no west column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Width (um)
+     - Contents
+   * - Bank column 1
+     - 646.70
+     - Banks 0 (south) and 2 (north), pins east. In the middle slot: a
+       99.84 um strip with the ingress pins, the clock entry, the parser and
+       the table control, the carrier table (191.34 um wide, pins east), and
+       east of it the table interface, the estimator and the frequency loop
+   * - Channel 1
+     - 138.8
+     - Bank interfaces 0 and 1 at its south end, 2 and 3 at its north end,
+       the scan and TAP pins at its south end
+   * - Bank column 2
+     - 646.70
+     - Banks 1 (south) and 3 (north), pins west. In the middle slot: the
+       lane, bank channel 1, the TAP and the MBIST controller
+   * - Bank column 3
+     - 646.70
+     - Banks 4, 6, 8, pins east, back to back with column 2
+   * - Channel 2
+     - 138.3
+     - Bank interfaces 4 to 9, bank channel 2, and most of the accumulator
+       and the egress FIFO
+   * - Bank column 4
+     - 646.70
+     - Banks 5, 7, 9, pins west
+   * - East band
+     - 63.2
+     - Egress registers and pins, the rest of the egress FIFO and part of
+       bank interface 5
+
+Pair ``p`` is banks ``2p`` and ``2p+1``. Channel 1 serves pairs 0 (south row)
+and 1 (north row), channel 2 serves pairs 2 to 4 in the south, middle and north
+rows. The table stands in the slot of column 1, centred between banks 0 and 2,
+and its 15 to 17 um gaps to them are corridors that carry wires only, as are
+the 15 um corridors between stacked banks. A bank beside an empty slot keeps
+half a corridor (8.44 um) free towards it, as the middle-row banks do with
+their halo. The table's position in the slot puts the parser west of it, on
+the narrow ingress interface, and the estimator east of it, so that the wide
+buses between the estimator, the loop and the lane do not cross a macro.
+
+The contents above are where the placer put each unit's registers (run
+place-1). As in popa_rcr's layout, the accumulator went to channel 2, which
+serves three of the five pairs. The TAP and the MBIST controller went to the
+slot of column 2, about 0.9 mm north of the test pins, rather than to the
+south end of channel 1. Their paths are on ``tck`` with over 46 ns of slack,
+so they are not held there.
+
+The outline follows from the banks and was derived from the first
+synthesized netlist of the derivative (40,168 cells with the 11 macros,
+floorplan step of run place-1):
+
+1. The core height is popa_rcr's, three bank heights, two corridors and two
+   supply-bar zones, 2,453.22 um.
+2. The channels and the east band keep the widths that they have in
+   popa_rcr's layout (138.6, 138.1 and 63.1 um), because a channel holds the
+   interfaces of one bank pair in each row and those interfaces are the same
+   units. With four bank columns that is 2,926.60 um, snapped up to the site,
+   2,927.04 um of core.
+3. The core is inset by popa_rcr's margin, which gives a die of
+   2,931.84 x 2,460.78 um (7.215 mm2, aspect 1.19), 13.8% under popa_rcr's.
+4. The rows outside the macros, their halos and the corridors cover
+   1,672,900 um2. The standard cells with every flop at its scan twin (5,154
+   scan flops) take 671,687 um2, and with popa_rcr's growth through placement
+   and repair (1.075) the placeable utilization is 43.2%.
+
+The placed design of run place-1 measured 43.86% (732,842 um2 of cells over
+1,670,684 um2 of rows, ``make DESIGN=popa_rcr_460 layout-check``), which the
+floorplan check holds to 43% within two points. The outline is fixed at the
+derivative's RTL freeze.
+
+The pins are popa_rcr's ports, sides, layers, order and pitch, placed by a
+rule from popa_rcr's pin list (``flow/popa_rcr_460_pins.py``). West pins keep
+their heights (``clk`` at 1,225.14 um, the ingress ports from 1,290.66 to
+1,342.74 um), which lie in the logic region. East pins keep their heights on
+the derivative's east edge. The TAP and scan pins move 470.40 um west with
+channel 1, whose middle is at 718.47 um against 1,188.87 um in popa_rcr, and
+stay between its pin edges.
+
+The supply taps, straps and bars are popa_rcr's scheme on the narrower die:
+six pins a rail on TopMetal1 at one sixth, one half and five sixths of the
+width, north and south, and nothing on TopMetal2.
+
+The clock trunk runs east from ``clk`` at mid-height and has one tap for each
+logic region: the slot of column 1, channel 1, the slot of column 2, channel 2
+and the east band. A register in an empty slot belongs to that slot's spine.
