@@ -57,7 +57,8 @@ def kind_of(name, cell):
 
 
 def unit_of(name):
-    clean = name.replace("\\", "")
+    # popa_rcr_460 wraps popa_rcr as u_core
+    clean = re.sub(r"^u_core\.", "", name.replace("\\", ""))
     for pattern, unit in UNITS:
         if re.match(pattern, clean):
             return unit
