@@ -20,6 +20,7 @@ module popa_rcr_tb;
   localparam int          TILE_PERIOD_LIMIT = 100;
   localparam int          FRAME_BUSY_LIMIT  = 63750;
   localparam int          TIME_SCALE        = 1;
+  localparam bit          MARCH_CHECK       = 1'b0;
 
   // carriers past the count that only the discard case sends
   int discard_probes [];

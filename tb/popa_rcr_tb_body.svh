@@ -1988,9 +1988,67 @@
       note($sformatf("%s: %0d table words as the model has them", where, TABLE_WORDS));
   endfunction
 
+  // The MBIST controller drives every collar alike, so every bank model must see the same BIST
+  // accesses in the same order, and the table those below its size. A collar that changes an
+  // address bit still passes a clean March, so only the order shows it.
+  function automatic void march_check();
+    int bank_limit;
+    int table_limit;
+    int reference;
+    int banks;
+    int differences;
+    int tables;
+    string name;
+    bank_limit = tb_fault_pkg::march_limit_index(2048);
+    table_limit = tb_fault_pkg::march_limit_index(TABLE_WORDS);
+    reference = -1;
+    banks = 0;
+    differences = 0;
+    tables = 0;
+    for (int trace = 0; trace < tb_fault_pkg::march_traces; trace++) begin
+      name = tb_fault_pkg::march_path[trace];
+      if (!tb_fault_pkg::path_contains(name, "gen_bank["))
+        continue;
+      banks++;
+      if (reference < 0)
+        reference = trace;
+      else if (tb_fault_pkg::march_signature[trace][bank_limit] != tb_fault_pkg::march_signature[reference][bank_limit] ||
+               tb_fault_pkg::march_accesses[trace][bank_limit] != tb_fault_pkg::march_accesses[reference][bank_limit]) begin
+        differences++;
+        fail($sformatf("BIST accesses of %s (%0d) differ from those of %s (%0d)", name,
+                       tb_fault_pkg::march_accesses[trace][bank_limit], tb_fault_pkg::march_path[reference],
+                       tb_fault_pkg::march_accesses[reference][bank_limit]));
+      end
+    end
+    if (banks != BANKS || reference < 0) begin
+      fail($sformatf("%0d bank models traced, expected %0d", banks, BANKS));
+      return;
+    end
+    for (int trace = 0; trace < tb_fault_pkg::march_traces; trace++) begin
+      name = tb_fault_pkg::march_path[trace];
+      if (!tb_fault_pkg::path_contains(name, "u_table_if"))
+        continue;
+      tables++;
+      if (tb_fault_pkg::march_signature[trace][table_limit] != tb_fault_pkg::march_signature[reference][table_limit] ||
+          tb_fault_pkg::march_accesses[trace][table_limit] != tb_fault_pkg::march_accesses[reference][table_limit]) begin
+        differences++;
+        fail($sformatf("BIST accesses of %s (%0d) differ from those of %s below address %0d (%0d)", name,
+                       tb_fault_pkg::march_accesses[trace][table_limit], tb_fault_pkg::march_path[reference], TABLE_WORDS,
+                       tb_fault_pkg::march_accesses[reference][table_limit]));
+      end
+    end
+    if (tables != 1)
+      fail($sformatf("%0d table models traced, expected 1", tables));
+    if (differences == 0 && tables == 1 && tb_fault_pkg::march_accesses[reference][bank_limit] > 0)
+      note($sformatf("BIST accesses in the same order in %0d banks (%0d each) and the table", banks,
+                     tb_fault_pkg::march_accesses[reference][bank_limit]));
+  endfunction
+
   // final report
   task automatic finish_run();
     table_check("table at the end");
+    if (MARCH_CHECK)
+      march_check();
     if (actual_queue.size() > 0)
       fail($sformatf("%0d output beats without a reference at the end", actual_queue.size()));
     if (expected_queue.size() > 0)

@@ -26,6 +26,15 @@ package tb_fault_pkg;
   longint table_writes     = 0;
   int     bank_address_max = -1;
 
+  // BIST accesses of each model in order, as a running signature of address and write, kept over
+  // the accesses below each macro size so that the table can be held to the banks
+  localparam int MARCH_LIMITS = 3;
+  localparam int MARCH_LIMIT [MARCH_LIMITS] = '{512, 1024, 2048};
+  int     march_traces = 0;
+  string  march_path [16];
+  longint march_signature [16][MARCH_LIMITS];
+  longint march_accesses [16][MARCH_LIMITS];
+
   function automatic void set_fault(string macro, int address, int bit_index, bit value);
     fault_macro   = macro;
     fault_address = address;
@@ -37,6 +46,31 @@ package tb_fault_pkg;
   function automatic void clear_fault();
     fault_macro = "";
     fault_serial++;
+  endfunction
+
+  function automatic int march_open(string path);
+    march_path[march_traces] = path;
+    for (int limit = 0; limit < MARCH_LIMITS; limit++) begin
+      march_signature[march_traces][limit] = 0;
+      march_accesses[march_traces][limit] = 0;
+    end
+    march_traces++;
+    return march_traces - 1;
+  endfunction
+
+  function automatic void march_access(int trace, int address, bit write);
+    for (int limit = 0; limit < MARCH_LIMITS; limit++)
+      if (address < MARCH_LIMIT[limit]) begin
+        march_signature[trace][limit] = march_signature[trace][limit] * 64'd1000003 + longint'(2 * address + int'(write)) + 1;
+        march_accesses[trace][limit]++;
+      end
+  endfunction
+
+  function automatic int march_limit_index(int words);
+    for (int limit = 0; limit < MARCH_LIMITS; limit++)
+      if (MARCH_LIMIT[limit] == words)
+        return limit;
+    return -1;
   endfunction
 
   function automatic bit path_contains(string path, string name);

@@ -55,7 +55,12 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
     return word;
   endfunction
 
-  initial path = $sformatf("%m");
+  int    march_trace = -1;
+
+  initial begin
+    path = $sformatf("%m");
+    march_trace = tb_fault_pkg::march_open(path);
+  end
 
   // datasheet rule: no access in the cycle before or after A_BIST_EN changes
   logic select_last = 1'b0;
@@ -87,6 +92,8 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
     end
     select_last = A_BIST_EN;
     access_last = access;
+    if (tb_fault_pkg::checks_armed && A_BIST_EN && access)
+      tb_fault_pkg::march_access(march_trace, int'(address), write);
 
     if (enable && write) begin
       stored = stuck((memory[address] & ~mask) | (data & mask), address);
