@@ -418,6 +418,42 @@ something follows the table.
      - 0
      - 924,221
      - `release-4 and release-5 <release-4.rst>`_
+   * - 460-place-1
+     - popa_rcr_460, placement (commit e694fd2)
+     - +0.63
+     - 0
+     - (no tree)
+     -
+     -
+     - 732,842
+     - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
+   * - 460-full-1
+     - popa_rcr_460, ECO, GDS
+     - +0.378 (ECO)
+     - 0
+     - +0.065 (ECO)
+     - none short (3,633 tracks over)
+     - 0
+     -
+     - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
+   * - 460-full-2
+     - popa_rcr_460, ECO, GDS
+     - +0.149 (ECO)
+     - 0
+     - +0.066 (ECO)
+     - none short (2,788 tracks over)
+     - 0
+     -
+     - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
+   * - 460-full-3
+     - popa_rcr_460, ECO, GDS (commit 8a05b2c)
+     - sign-off +0.429
+     - 0
+     - sign-off +0.065
+     - none short (2,933 tracks over)
+     - 0
+     - 821,898
+     - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
 
 Sign-off runs (whole runs of the sign-off command on a layout's final DEF and
 GDS, unless the layout column names ``--only``):
@@ -512,6 +548,15 @@ GDS, unless the layout column names ``--only``):
      - release-5
      - PASS: 31 passed, nothing open (release 2.0)
      - `release-4 and release-5 <release-4.rst>`_
+   * - signoff-460-0
+     - popa_rcr_460, 460-full-1, while 460-full-2 and 460-full-3 wrote the
+       same folder
+     - not a record of one layout (29 passed, record failed)
+     - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
+   * - signoff-460-1
+     - popa_rcr_460, 460-full-3, every mode
+     - OPEN: 29 passed, record open (pending); 17.068 mW
+     - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
 
 Own-check runs on the final layout, outside the sign-off command:
 
@@ -572,3 +617,21 @@ Own-check runs on the final layout, outside the sign-off command:
      - release-4, release-5
      - every own check, ``check-views``, ``check-lef`` and 20 netlist simulations passed
      - `release-4 and release-5 <release-4.rst>`_
+   * - 460-full-1 checks
+     - 460-full-1
+     - ``check-clock`` missed (3.012 ns), ``check-decap`` missed (3.45%),
+       ``check-spares`` missed (150.8 um); ``check-supply`` passed
+     - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
+   * - 460-full-3 checks
+     - 460-full-3
+     - ``check-layout``: clock (skew 0.540 ns), decap, spares (140.9 um),
+       supply and MBIST drop (1.004%, 0.898%) passed; ``check-density``
+       failed on M2Fil.h, M3Fil.h and M5Fil.h in one window over the logic
+       region (pending)
+     - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
+   * - 460-placed netlist simulations
+     - 460-place-1's netlist
+     - 17 chains, the reset check (IDCODE ``0x10460001``), the MBIST run with
+       every macro clean and with each of the 11 macros faulty alone, and 4
+       run-tag cases passed; 12 bad-input cases caught
+     - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
