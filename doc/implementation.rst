@@ -571,3 +571,75 @@ width, north and south, and nothing on TopMetal2.
 The clock trunk runs east from ``clk`` at mid-height and has one tap for each
 logic region: the slot of column 1, channel 1, the slot of column 2, channel 2
 and the east band. A register in an empty slot belongs to that slot's spine.
+
+RTL freeze of popa_rcr_460
+--------------------------
+
+The derivative's RTL is frozen at commit 19b8302. Its first layouts (runs
+place-1 and full-1 to full-3) called for no RTL change: setup at placement is
++0.63 ns, with the read-data capture at the bank pins binding as in
+popa_rcr, and sign-off of full-3 measured +0.429 ns. The outline is derived
+above from the netlist of that RTL, which is the frozen netlist, and is fixed
+as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,931.84 x 2,460.78 um, 7,214,613 um2 (aspect 1.19)
+   * - Core
+     - 2.40, 3.78 to 2,929.44, 2,457.00 um (2,927.04 x 2,453.22 um)
+   * - Placeable utilization
+     - 43.2% derived, 43.86% measured at placement (place-1)
+
+Sign-off holds the die area by a goal in the derivative's configuration.
+
+The frozen netlist has 40,168 cells (``scripts/unit_cells.py``; sign-off's
+own count is 40,157), 95.6% of the plan's estimate of 42,000, with 5,154
+registers. By unit, against popa_rcr's netlist of the same commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - popa_rcr_460
+     - popa_rcr
+   * - Estimator
+     - 15,809
+     - 15,995
+   * - Lanes
+     - 9,171
+     - 17,544
+   * - Frequency loop
+     - 7,254
+     - 7,374
+   * - Accumulator
+     - 3,843
+     - 3,899
+   * - Bank interfaces
+     - 1,800
+     - 2,182
+   * - Bank channels
+     - 906
+     - 1,019
+   * - Parser
+     - 613
+     - 588
+   * - MBIST controller and TAP
+     - 494
+     - 506
+   * - Table interface and control
+     - 259
+     - 255
+   * - Top and reset synchronizer
+     - 19
+     - 19
+   * - Total
+     - 40,168
+     - 49,381
+
+One lane saves 8,373 cells against the plan's 8,800, and two bank interfaces
+382 against its 670. The one lane is 353 cells larger than popa_rcr's lane 0,
+because it carries both the even and the odd weight select and its parity.
