@@ -642,4 +642,5 @@ registers. By unit, against popa_rcr's netlist of the same commit:
 
 One lane saves 8,373 cells against the plan's 8,800, and two bank interfaces
 382 against its 670. The one lane is 353 cells larger than popa_rcr's lane 0,
-because it carries both the even and the odd weight select and its parity.
+because the serial lane keeps both the even and the odd result registers and
+adds a parity stage.
