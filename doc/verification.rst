@@ -170,6 +170,65 @@ bad design: the ``in_ready`` rule for pilot beats and second beats of words,
 the egress backlog bound, the immediate fall of the ports at ``rst_n``, and
 the unknown-value check.
 
+Testbench of popa_rcr_460
+-------------------------
+
+The bench's body (``tb/popa_rcr_tb_body.svh``) is shared by two tops that set
+the configuration's counts as constants: ``tb/popa_rcr_tb.sv`` for
+``popa_rcr`` and ``tb/popa_rcr_460_tb.sv`` for the derivative, which
+instantiates ``popa_rcr_460`` as ``dut``. The model takes the carriers, pairs
+and table words when it is built. Both tops have the same twelve runs and
+print the same FIGURE lines. ``popa_rcr``'s twelve runs are unchanged: their
+logs are identical byte for byte to those of the release 2.0 bench, and a hash
+of every stimulus pin at every ``clk`` edge matches in every run, the
+workload's 342,434 edges among them. The cases that only the derivative needs
+are switched off in ``popa_rcr``'s top for that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case of the derivative
+     - Run
+   * - One data RE a cycle: a data beat accepted in the cycle after another
+       data beat fails, in every run
+     - every run (monitor)
+   * - Carriers 453 to 459, among them 455 to 459 on slot 91 of pair 4; the
+       highest bank address written is exactly 1,655 and no run writes above
+       it
+     - ``traffic``
+   * - Tiles, configuration packets and extra beats of carriers 460, 511, 512
+       and 1023 discarded with ``bad_carrier``, no bank or table word written
+       (from the memory models' write counts), every table word equal to the
+       model's, carriers 0 and 459 served after them
+     - ``malformed``, ``traffic``
+   * - Every one of the 512 table words zero after the first reset, and
+       ``in_ready`` low throughout the clear
+     - every run
+   * - MBIST of the 11 macros: a bank 5 fault reads 0x0083, a table fault
+       0x4003, ``scan_mode`` during a run 0x4fff (flags of banks 10 and 11
+       read 0); every bank sees the same March and the table its part below
+       512 words
+     - ``mbist``, ``mbist_fault``, ``mbist_tag``
+   * - ``out_ready`` low for 300 cycles from each of the 84 beats at one lane
+     - ``backpressure``
+   * - Tile period at most 184 cycles and gap at most 16 (exactly 14) at the
+       end of every run
+     - every run
+   * - IDCODE ``0x10460001``
+     - ``tap``, ``resets``
+   * - Workload: 460 carriers at R = 4, tiles back to back, four frames of
+       85,000 cycles, frame bound 84,640 busy cycles
+     - ``workload``
+
+In run signoff-460-1 the derivative's bench passed 16 of 16 items, with
+``bench_tile_cycles`` 168, ``bench_pilot_gap_cycles`` 14 and a workload window
+of 4,023,591 ns (460 tiles in 77,281 cycles of each frame). The checks of the
+serial acceptance and of the carrier bound were seen to fail on faulty copies
+of the RTL (a parser accepting a data beat every cycle, a carrier bound of 640),
+and the model check fails with 17 words a slot in both configurations. Not yet
+seen to fail on a bad input: the 512-word clear check, the 184-cycle and
+16-cycle bounds, and the absent banks' flags reading 1.
+
 Coverage and mutants
 --------------------
 
