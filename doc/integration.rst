@@ -230,8 +230,9 @@ and the drop share of section Supply apply to it unchanged.
      - 19.0 mW
 
 The interface notes give the acceptance of data beats and the MBIST register
-bit by bit. The derivative's figures in this table are the specification's,
-and none has yet been measured on its bench or its layout.
+bit by bit. On its bench the derivative takes 168 cycles a tile back to back
+with a gap of 14, and its first layout draws 17.068 mW on the full-load
+workload (run signoff-460-1).
 
 Software tells the parts apart by all 32 bits of IDCODE. Part number 0x0460
 is the derivative and 0x0640 the 640-carrier block. Version 1 of the
@@ -241,11 +242,15 @@ the derivative for release 1.0. The host rule for release 1.0 parts in section
 TAP and MBIST does not apply to the derivative, whose MBIST request and run
 tag behave as in release 2.0.
 
-Its outline follows its bank grid, about 2.93 x 2.46 mm, and is fixed at its
-RTL freeze. Its pin positions, abstract, timing models and clock arrivals,
-power, drop, clock insertion and skew, scan chains, spare cells and decap
-follow from its first layout and will be given here then. Until then nothing
-of the derivative has been signed off.
+Its outline, fixed at its RTL freeze, is 2,931.84 x 2,460.78 um. Its pins
+keep popa_rcr's sides, layers, order and pitch: the west and east pins keep
+their heights, and the TAP and scan pins move 470.40 um west with channel 1.
+Its first layout (run full-3) has six supply pins a rail as popa_rcr's, a
+workload drop of 0.31%, a parallel MBIST drop of 1.004% (VDD) and 0.898%
+(VSS), clock insertion of 2.298 to 2.837 ns and 17 scan chains. The
+derivative is not signed off, and its hand-off views (abstract, timing
+models with their clock arrivals, spare-cell map) have not been made yet;
+they come with its release.
 
 Views
 -----

@@ -143,9 +143,8 @@ in ``popa_rcr``, and the data beats of a tile are accepted at most every other
 cycle. The tile period, the gap and their limits are given in the Popa-RCR
 specification, sections Configurations and Throughput. The minimum low time of
 ``rst_n`` and ``trst_n`` (4 periods of ``clk``) does not depend on the table and
-is the same in both. The derivative's time to ``in_ready`` after reset is the
-specification's figure, from its reset rule, and has not yet been measured on
-the derivative's bench. Of the TAP registers only IDCODE and the bank flags of
+is the same in both. The derivative's bench holds ``in_ready`` low through the
+512 clear writes and requires it to rise within eight cycles after them. Of the TAP registers only IDCODE and the bank flags of
 the MBIST register differ (section TAP registers).
 
 TAP registers
