@@ -635,3 +635,9 @@ Own-check runs on the final layout, outside the sign-off command:
        every macro clean and with each of the 11 macros faulty alone, and 4
        run-tag cases passed; 12 bad-input cases caught
      - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
+   * - 460-full-3 netlist simulations
+     - 460-full-3's final netlist (``make DESIGN=popa_rcr_460 sim-netlist``)
+     - 18 passed: 17 chains (375 shift cycles), the four-state reset check,
+       the clean MBIST run of 11 macros, each of banks 0 to 9 and the table
+       faulty alone, and 4 run-tag cases (69 s)
+     - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
