@@ -130,8 +130,8 @@ The units take the configuration as parameters whose defaults are
      - 126,000 (1.5 times 84,000)
    * - Outline
      - 3,399.36 x 2,460.78 um
-     - About 2.93 x 2.46 mm from the bank grid, fixed at the derivative's RTL
-       freeze
+     - 2,931.84 x 2,460.78 um from the bank grid, fixed at the derivative's
+       RTL freeze (commit 19b8302)
 
 The full-load workload of each configuration configures every carrier that it
 serves at R = 4 and sends their tiles back to back in each of four frames of
@@ -724,8 +724,9 @@ Outline
    those two slots empty in a grid as wide as ``popa_rcr``'s or stand in two
    rows at about 2.5:1. The outline therefore follows the bank grid, at about
    1.2:1 and with a placeable utilization below ``popa_rcr``'s, as derived in
-   the Popa-RCR implementation plan. Its figure is fixed at the derivative's
-   RTL freeze.
+   the Popa-RCR implementation plan, section Floorplan of popa_rcr_460. It is
+   fixed at the derivative's RTL freeze at 2,931.84 x 2,460.78 um
+   (7,214,613 um2).
 
 The power limit of 19.0 mW lies above the estimate of about 17 mW that release
 2.0's power breakdown (run release-5) gives when it is scaled to one lane, ten
