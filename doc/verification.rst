@@ -304,6 +304,41 @@ test:
 One earlier survivor (the ``scan_mode`` term of a bank's BIST enable) was
 answered by the ``scan_mode`` case of ``mbist_fault``.
 
+Coverage and mutants of popa_rcr_460
+------------------------------------
+
+Sign-off's function groups on the derivative (``signoff run
+signoff/popa_rcr_460.toml --only lock,design,bench,coverage,mutants``, run
+function_460 at commit 6923d17) measured 99.1% of lines (1,159 of 1,169) and
+96.6% of branches (459 of 475), and caught 29 of 30 mutants over all modules
+and 17 of 20 in control logic (one proved equivalent, two set aside). The
+whole run signoff-460-1 had caught 28 of 30. Its survivor in bank 3's collar
+(``address_q[4]`` inverted, so that the bank's March runs over a permuted
+address order and still passes) is now caught: the memory models keep a
+signature of their BIST accesses in order, and the derivative's runs require
+every bank to see the same March and the table its part below 512 words. On a
+copy of the RTL with that mutant ``mbist`` fails, as it does with bit 2 of the
+table collar's address inverted. The check is off in ``popa_rcr``'s top, whose
+logs stay unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor of popa_rcr_460
+     - Why no output changes
+   * - ``lane`` ``stage1_valid`` never reset
+     - The core reset lasts at least two ``clk`` edges, and the lane's clock
+       runs while ``stage1_valid`` is high, so it loads the reset
+       ``stage0_valid`` and clears before the reset ends.
+   * - ``dmrs_estimator`` ``stage0_valid`` never reset
+     - It loads the parser's slot-1 beat at every edge, which is low while the
+       parser is in reset, so it clears at the first edge of the reset.
+   * - ``bank_interface`` capture register loaded in every cycle (banks 4
+       and 9)
+     - ``A_DOUT`` changes only at a read, and the channel return and the MBIST
+       compare read the register only in the cycle after a read, so the word
+       read is the same. Only the capture clock's power changes.
+
 Equivalence and the RTL comparison
 ----------------------------------
 
