@@ -557,6 +557,11 @@ GDS, unless the layout column names ``--only``):
      - popa_rcr_460, 460-full-3, every mode
      - OPEN: 29 passed, record open (pending); 17.068 mW
      - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
+   * - function_460
+     - popa_rcr_460 RTL at 6923d17 (``--only lock,design,bench,coverage,mutants``)
+     - PARTIAL, all five passed: coverage 99.1% and 96.6%, mutants 29 of 30
+       and 17 of 20
+     - verification notes, Coverage and mutants of popa_rcr_460
 
 Own-check runs on the final layout, outside the sign-off command:
 
