@@ -22,10 +22,16 @@ and the budgets held on every case worked: the bank map up to address 1,655, a
 tile of 168 cycles, a gap of 14 cycles, the rotations of the single lane ready
 at cycle 15 + 4n where 15 + 12n is needed, about 17 mW on the workload and an
 MBIST drop of about 1.4%. The review found the serious cases 23 and 24 and the
-minor cases 25 to 27, and the plan was corrected before the work began. Apart
-from the specification's section, none of the tests and runs named for rows 23
-to 27 had been made when the rows were entered, so their last column names
-what must cover each case, not a result.
+minor cases 25 to 27, and the plan was corrected before the work began. The
+tests and runs named for rows 23 to 27 have since been made: the
+specification's section; the MBIST simulation of the derivative's final
+netlist of run full-3, with each of its 11 macros faulty alone (18 netlist
+runs passed); the floorplan check and a die-area goal on the outline fixed at
+the derivative's RTL freeze; ``make base-2.0`` and ``make equivalence-2.0``
+inside ``popa_rcr``'s ``make signoff`` (run release-6, SIGNOFF PASS with
+``record`` compared and 20.867 mW); both workload runs; the size check at the
+first synthesis (40,157 cells, by unit in the implementation notes); and the
+TAP run and the netlist reset check reading ``0x10460001``.
 
 .. list-table::
    :header-rows: 1

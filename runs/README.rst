@@ -418,6 +418,16 @@ something follows the table.
      - 0
      - 924,221
      - `release-4 and release-5 <release-4.rst>`_
+   * - release-6
+     - make signoff of popa_rcr at main, new clone of 8a05b2c (layout equal
+       to full-11 but for one instance name)
+     - sign-off +0.638
+     - 0
+     - sign-off +0.058
+     - none short
+     - 0
+     - 924,221
+     - `release-6 <release-6.rst>`_
    * - 460-place-1
      - popa_rcr_460, placement (commit e694fd2)
      - +0.63
@@ -548,6 +558,10 @@ GDS, unless the layout column names ``--only``):
      - release-5
      - PASS: 31 passed, nothing open (release 2.0)
      - `release-4 and release-5 <release-4.rst>`_
+   * - release-6
+     - release-6
+     - PASS: 30 passed, record compared (popa_rcr at main)
+     - `release-6 <release-6.rst>`_
    * - signoff-460-0
      - popa_rcr_460, 460-full-1, while 460-full-2 and 460-full-3 wrote the
        same folder
