@@ -74,3 +74,10 @@ name written back as release 2.0's it has release-5's checksum,
 a001c13a64f2da17685d36c51801ff80ef3e57d52080fa297a17342ffc39c106. The layout
 of ``popa_rcr`` at main is therefore release 2.0's, cell for cell and wire for
 wire, under that one name.
+
+The own checks then ran on release-6's layout and passed, and ``make signoff``
+exited 0: ``check-layout`` (clock insertion and skew, decap, spares, supply
+pins and TopMetal2, supply pins against release 1.1's, the parallel MBIST drop,
+``DENSITY PASS: 35 of 35 rules passed``), ``check-views`` (``VIEWS LEF PASS``,
+``VIEWS LIB PASS: 152 ports in 3 views``), ``check-lef`` (``LEF PINS EQUAL``)
+and all 20 netlist simulations of the handed-over netlist.
