@@ -86,8 +86,9 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 30.0
 
+# the longest tile period of any run, back to back
 [[goal]]
-figure = "bench_tile_cycles"
+figure = "bench_max_tile_cycles"
 max = 184
 
 [[goal]]
@@ -110,3 +111,10 @@ min = 4000000
 [[goal]]
 figure = "power_mw"
 max = 19.0
+
+# outline fixed at the derivative's RTL freeze: 2,931.84 x 2,460.78 um (7,214,613 um2), aspect 1.19,
+# from its bank grid and its first synthesized netlist
+[[goal]]
+figure = "die_area_um2"
+min = 7214000
+max = 7216000

@@ -113,8 +113,3 @@ reason = "in scan_mode u_core.u_reset_sync passes rst_n straight to every clk fl
 [decks]
 extra_rules = false
 
-# outline fixed at the derivative's RTL freeze (commit 19b8302): 2,931.84 x 2,460.78 um
-[[goal]]
-figure = "die_area_um2"
-min = 7214000
-max = 7216000
