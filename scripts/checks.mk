@@ -111,3 +111,18 @@ check-lef:
 	  { tail -20 $(REVISION_DIR)/views.log; exit 1; }
 	set -o pipefail; python3 scripts/compare_lef.py $(LEF_START) $(VIEWS_INPUT)/popa_rcr.lef 2>&1 | \
 	  tee $(VIEWS_CHECK_DIR)/check_lef.log
+
+# the abstract view against the design's own plan: DIE_AREA and CORE_AREA of its layout configuration,
+# every pin of its pin list, six supply taps a rail and obstructions over the core, nothing on TopMetal2
+.PHONY: check-abstract
+ABSTRACT_LEF ?= $(VIEWS_INPUT)/$(DESIGN).lef
+ABSTRACT_PINS = $(FLOW_DIR_PATH)/$(if $(filter popa_rcr,$(DESIGN)),pins.tsv,$(DESIGN)_pins.tsv)
+# A rail's nearest TopMetal1 strap stands within half the strap pitch (37.8 um) of a tap's share of
+# the width.
+ABSTRACT_TAP_REACH = 18.9
+ABSTRACT_LAYERS = Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+ABSTRACT_COMMAND = python3 scripts/check_abstract.py --config $(FLOW_CONFIG) --pins $(ABSTRACT_PINS) --macro $(DESIGN) \
+  --tap-reach $(ABSTRACT_TAP_REACH) --layers $(ABSTRACT_LAYERS) --chip-layer TopMetal2
+check-abstract:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	set -o pipefail; $(ABSTRACT_COMMAND) --lef $(ABSTRACT_LEF) 2>&1 | tee $(VIEWS_CHECK_DIR)/check_abstract.log
