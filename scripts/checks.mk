@@ -114,7 +114,7 @@ check-lef:
 
 # the abstract view against the design's own plan: DIE_AREA and CORE_AREA of its layout configuration,
 # every pin of its pin list, six supply taps a rail and obstructions over the core, nothing on TopMetal2
-.PHONY: check-abstract
+.PHONY: check-abstract check-abstract-faults
 ABSTRACT_LEF ?= $(VIEWS_INPUT)/$(DESIGN).lef
 ABSTRACT_PINS = $(FLOW_DIR_PATH)/$(if $(filter popa_rcr,$(DESIGN)),pins.tsv,$(DESIGN)_pins.tsv)
 # A rail's nearest TopMetal1 strap stands within half the strap pitch (37.8 um) of a tap's share of
@@ -126,3 +126,22 @@ ABSTRACT_COMMAND = python3 scripts/check_abstract.py --config $(FLOW_CONFIG) --p
 check-abstract:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	set -o pipefail; $(ABSTRACT_COMMAND) --lef $(ABSTRACT_LEF) 2>&1 | tee $(VIEWS_CHECK_DIR)/check_abstract.log
+
+# faulty copies of the abstract, each of which check-abstract must reject with its own miss
+ABSTRACT_FAULTS_DIR = $(VIEWS_CHECK_DIR)/abstract_faults
+check-abstract-faults:
+	rm -rf $(ABSTRACT_FAULTS_DIR) && mkdir -p $(ABSTRACT_FAULTS_DIR)
+	python3 tests/cases/abstract_faults.py $(ABSTRACT_LEF) $(ABSTRACT_FAULTS_DIR)
+	status=0; count=0; \
+	while IFS='	' read -r fault expected; do \
+	  count=$$((count + 1)); \
+	  if $(ABSTRACT_COMMAND) --lef $(ABSTRACT_FAULTS_DIR)/$$fault.lef > $(ABSTRACT_FAULTS_DIR)/$$fault.log 2>&1; then \
+	    echo "$$fault: passed, expected a miss"; status=1; \
+	  elif ! grep -qF -- "$$expected" $(ABSTRACT_FAULTS_DIR)/$$fault.log; then \
+	    echo "$$fault: failed without the miss '$$expected'"; status=1; \
+	  else \
+	    echo "$$fault: $$(grep -F -- "$$expected" $(ABSTRACT_FAULTS_DIR)/$$fault.log | head -1)"; \
+	  fi; \
+	done < $(ABSTRACT_FAULTS_DIR)/faults.tsv; \
+	[ $$count -gt 0 ] || { echo "no faults in $(ABSTRACT_FAULTS_DIR)/faults.tsv"; status=1; }; \
+	exit $$status
