@@ -192,66 +192,6 @@ synchronizers and no synchronizer's data input, and it uses no spare cell.
      - ``_038633_`` and ``_038631_``
      - IDCODE bit 28 captures 0 and bit 29 captures 1
 
-Derivative popa_rcr_460
------------------------
-
-``popa_rcr_460`` is a second hard macro beside ``popa_rcr``, built by the same
-flow from the same units for a payload of up to 460 carriers with one lane.
-Its ports, port names and widths, port budgets, clocks, modes, TAP
-instructions and register layouts, pin sides and supply-tap scheme are those
-of ``popa_rcr``: six TopMetal1 pins per rail, three on the north edge and three
-on the south, and nothing on TopMetal2. The channelizer, the demapper and the
-chip's test program therefore see the same interfaces. The port budgets below
-and the drop share of section Supply apply to it unchanged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - ``popa_rcr``, release 2.0
-     - ``popa_rcr_460``
-   * - Carriers
-     - 0 to 639, 640 to 1023 discarded with ``bad_carrier``
-     - 0 to 459, 460 to 1023 discarded with ``bad_carrier``
-   * - Ingress data beats
-     - One a cycle, tile period at most 100 cycles
-     - At most every other cycle, tile period at most 184 cycles
-   * - ``in_ready`` after ``rst_n`` rises at the pin
-     - About 1,028 cycles
-     - About 516 cycles (512-word table)
-   * - Parallel MBIST
-     - 13 macros
-     - 11 macros, bits 12 and 13 of the MBIST register read 0
-   * - IDCODE
-     - ``0x30640001``
-     - ``0x10460001``
-   * - Power on the full-load workload, limit
-     - 22.0 mW
-     - 19.0 mW
-
-The interface notes give the acceptance of data beats and the MBIST register
-bit by bit. On its bench the derivative takes 168 cycles a tile back to back
-with a gap of 14, and its first layout draws 17.068 mW on the full-load
-workload (run signoff-460-1).
-
-Software tells the parts apart by all 32 bits of IDCODE. Part number 0x0460
-is the derivative and 0x0640 the 640-carrier block. Version 1 of the
-derivative (``0x10460001``) is not release 1.0 of ``popa_rcr``
-(``0x10640001``), so software that decodes only the version field would take
-the derivative for release 1.0. The host rule for release 1.0 parts in section
-TAP and MBIST does not apply to the derivative, whose MBIST request and run
-tag behave as in release 2.0.
-
-Its outline, fixed at its RTL freeze, is 2,931.84 x 2,460.78 um. Its pins
-keep popa_rcr's sides, layers, order and pitch: the west and east pins keep
-their heights, and the TAP and scan pins move 470.40 um west with channel 1.
-Its first layout (run full-3) has six supply pins a rail as popa_rcr's, a
-workload drop of 0.31%, a parallel MBIST drop of 1.004% (VDD) and 0.898%
-(VSS), clock insertion of 2.298 to 2.837 ns and 17 scan chains. The
-derivative is not signed off, and its hand-off views (abstract, timing
-models with their clock arrivals, spare-cell map) have not been made yet;
-they come with its release.
-
 Views
 -----
 
@@ -611,3 +551,304 @@ release 2.0) are placed before the clock tree and topped up after the global
 route. The lowest of the 14,548 windows of 100 x 100 um (at 10 um steps) that
 hold logic has 6.55% of its row area in decap, against at least 4%
 (``check-decap``, release-5; 4.50% in release 1.1).
+
+Derivative popa_rcr_460
+-----------------------
+
+``popa_rcr_460`` is a second hard macro beside ``popa_rcr``, built by the same
+flow from the same units for a payload of up to 460 carriers with one lane.
+Its ports, port names and widths, port budgets, clocks, modes, TAP
+instructions and register layouts, pin sides and supply-tap scheme are those
+of ``popa_rcr``, so the channelizer, the demapper and the chip's test program
+see the same interfaces. The port timing, the resets and the spare-cell map
+format of the sections above apply to it unchanged, as does the drop share of
+section Supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``popa_rcr``, release 2.0
+     - ``popa_rcr_460``
+   * - Carriers
+     - 0 to 639, 640 to 1023 discarded with ``bad_carrier``
+     - 0 to 459, 460 to 1023 discarded with ``bad_carrier``
+   * - Ingress data beats
+     - One a cycle, tile period at most 100 cycles
+     - At most every other cycle, tile period at most 184 cycles
+   * - ``in_ready`` after ``rst_n`` rises at the pin
+     - About 1,028 cycles
+     - About 516 cycles (512-word table)
+   * - Parallel MBIST
+     - 13 macros
+     - 11 macros, bits 12 and 13 of the MBIST register read 0
+   * - IDCODE
+     - ``0x30640001``
+     - ``0x10460001``
+   * - Outline
+     - 3,399.36 x 2,460.78 um
+     - 2,931.84 x 2,460.78 um
+   * - Power on the full-load workload, limit
+     - 22.0 mW
+     - 19.0 mW
+
+The interface notes give the acceptance of data beats and the MBIST register
+bit by bit. On its bench the derivative takes 168 cycles a tile back to back
+with a gap of 14.
+
+The derivative is not signed off. The figures below are those of its layout
+full-3: the sign-off run signoff-460-1, the own checks and netlist
+simulations on full-3's final database, and the views run views-460-1
+(``make DESIGN=popa_rcr_460 views`` on a copy of that database). They will
+be taken again from the layout that is released. On full-3 the derivative
+draws 17.068 mW on the full-load workload (signoff-460-1).
+
+Views of popa_rcr_460
+~~~~~~~~~~~~~~~~~~~~~
+
+``make DESIGN=popa_rcr_460 views`` writes the same views as ``popa_rcr``'s,
+named after the derivative, into ``build/popa_rcr_460/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``popa_rcr_460.gds``
+     - Final layout with fill on every layer but TopMetal2, top cell
+       ``popa_rcr_460``
+   * - ``popa_rcr_460.lef``
+     - Abstract: outline, every pin shape, obstructions on Metal1 to
+       TopMetal1 over the whole outline
+   * - ``popa_rcr_460_slow.lib``, ``popa_rcr_460_typ.lib``,
+       ``popa_rcr_460_fast.lib``
+     - Timing models at popa_rcr's three corners, each written with one
+       corner loaded
+   * - ``popa_rcr_460_slow_arrival.txt``, ``popa_rcr_460_typ_arrival.txt``,
+       ``popa_rcr_460_fast_arrival.txt``
+     - Mean arrival (ns) of ``clk`` and ``tck`` at the block's registers,
+       read at an ideal edge on the clock pin
+   * - ``popa_rcr_460.v``
+     - Final netlist with scan, supply pins and decap cells (no fill cells)
+   * - ``popa_rcr_460_slow.spef``, ``popa_rcr_460_typ.spef``,
+       ``popa_rcr_460_fast.spef``
+     - Extracted parasitics of each corner
+   * - ``popa_rcr_460_func.sdc``, ``popa_rcr_460_mbist.sdc``,
+       ``popa_rcr_460_shift.sdc``
+     - The block's constraints by mode, written back by the timer with every
+       value resolved
+   * - ``popa_rcr_460_spares.txt``
+     - Spare cells by group: 114 groups, all whole, none used
+
+``make DESIGN=popa_rcr_460 check-views`` holds the LEF to the database and
+the Liberty views to the port budgets, as for ``popa_rcr``. On views-460-1
+the LEF's 154 pins equal the database's terminals, and every ingress, egress
+and TAP arc of the 152 signal ports closes within the period at each corner.
+The least closures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Least closure, popa_rcr_460 (views-460-1)
+     - Release 2.0 (release-5)
+   * - Egress latest, slow (``out_data``)
+     - 3.628 ns
+     - 3.23 ns
+   * - Egress setup, slow (``out_ready``)
+     - 1.043 ns
+     - 3.07 ns
+   * - Ingress setup, slow
+     - 1.816 ns
+     - 2.26 ns
+   * - Ingress hold, fast
+     - 0.234 ns
+     - 0.173 ns
+   * - TAP output earliest, fast (``tdo``)
+     - 0.190 ns
+     - 0.257 ns
+
+The derivative has no earlier release for ``check-lef`` to compare with, so
+``make DESIGN=popa_rcr_460 check-abstract`` holds its abstract to its own
+plan instead. The LEF's SIZE must equal ``DIE_AREA`` of the derivative's
+layout configuration, every pin of its pin list
+(``flow/popa_rcr_460_pins.tsv``) must stand on the list's layer, edge and box,
+each rail must have its six TopMetal1 taps, Metal1 to TopMetal1 must be
+obstructed over the whole core, and nothing may be drawn on TopMetal2. The
+check passed on views-460-1 and failed on each of 14 faulty copies of its
+abstract (run abstract-bad-460-1).
+
+Outline and pins of popa_rcr_460
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 2,931.84 x 2,460.78 um (7.215 mm2), fixed at the RTL freeze,
+with ``popa_rcr``'s core inset of 2.40 um (west and east) and 3.78 um (south
+and north). The pins keep ``popa_rcr``'s sides, layers, order and pitch. The
+west and east pins keep their heights, and the TAP and scan pins stand
+470.40 um further west than in ``popa_rcr``, with channel 1. Signal pins stand
+on the die edge, 0.72 um deep. The positions below are those of the abstract
+of views-460-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``in_*`` (63)
+     - west
+     - Metal3
+     - y 1,290.7 to 1,342.7
+   * - ``clk``, ``rst_n``
+     - west
+     - Metal3
+     - y 1,225.1 and 1,190.7
+   * - ``out_*`` (45)
+     - east
+     - Metal3
+     - y 41.6 to 2,417.1
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``
+     - south
+     - Metal2
+     - x 711.8 to 740.6 (``tck`` at 716.6)
+   * - ``scan_mode``, ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - south
+     - Metal2
+     - x 644.6 to 792.5
+   * - ``VDD`` (6)
+     - north and south
+     - TopMetal1
+     - 3 x 10 um, centred at x 484.35, 1,467.15 and 2,449.95
+   * - ``VSS`` (6)
+     - north and south
+     - TopMetal1
+     - 3 x 10 um, centred at x 503.25, 1,448.25 and 2,431.05
+
+Supply of popa_rcr_460
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's TopMetal2 straps drop onto the six TopMetal1 taps of each rail,
+which stand on the block's straps nearest one sixth, one half and five sixths
+of the width, through the north and the south edge. No other connection
+feeds the block, and TopMetal2 over it belongs to the chip as over
+``popa_rcr``. The block's own static drop, from its taps to the worst cell or
+macro pin, leaves the chip the rest of the specification's 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Power
+     - Block's own drop, VDD / VSS
+     - Left to the chip at 1.25 times the power
+     - Run
+   * - Workload
+     - 17.068 mW
+     - 0.309% / 0.284% (0.39% worst rail, scaled to 1.25 times)
+     - 1.61%
+     - signoff-460-1
+   * - Parallel MBIST of all 11 macros (test only)
+     - 134.1 mW
+     - 1.004% / 0.898% (1.255% / 1.122% at 1.25 times)
+     - 0.745% at 1.25 times, 0.996% at the run's own power
+     - ``check-ir`` on full-3
+
+The block's own fill does not yet meet the kit's density rules everywhere on
+full-3: Metal2, Metal3 and Metal5 fall below 25% in one window over the logic
+region (own checks on full-3). The released layout must meet them.
+
+Clocks of popa_rcr_460
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the west edge and ``tck`` on the south edge, as on
+``popa_rcr``. The port budgets count from the mean arrival of each clock at
+the block's registers, so the chip's tree must clock the derivative's
+neighbours at these arrivals, which the views give beside the Liberty
+(views-460-1, ideal edge at the clock pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (1.08 V, 125 C)
+     - Typical (1.2 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk``, mean arrival, ``popa_rcr_460``
+     - 2.669 ns
+     - 1.692 ns
+     - 1.150 ns
+   * - ``tck``, mean arrival, ``popa_rcr_460``
+     - 0.683 ns
+     - 0.434 ns
+     - 0.296 ns
+   * - ``clk``, ``popa_rcr`` release 2.0
+     - 2.665 ns
+     - 1.691 ns
+     - 1.155 ns
+   * - ``tck``, ``popa_rcr`` release 2.0
+     - 0.398 ns
+     - 0.259 ns
+     - 0.182 ns
+
+``clk`` arrives within 0.005 ns of release 2.0's at every corner. ``tck``
+arrives 0.285 ns later at the slow corner (0.175 ns typical, 0.114 ns fast),
+because the TAP stands in the slot of bank column 2, about 0.9 mm north of
+the ``tck`` pin (implementation notes, Floorplan of popa_rcr_460). Over every
+flop and SRAM clock pin the ``clk`` insertion at the slow corner is 2.298 to
+2.837 ns (skew 0.540 ns) and ``tck``'s 0.799 to 0.807 ns, within the 3.0 ns
+and 0.6 ns of the specification (``check-clock`` on full-3, with the
+constraints' driving cell on the clock ports).
+
+TAP and MBIST of popa_rcr_460
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TAP, its instructions and its register layouts are ``popa_rcr``'s. IDCODE
+reads ``0x10460001``: version 1, part number ``0x0460`` and manufacturer field
+0. The netlist simulations of full-3's final netlist read it after reset and
+after an IR scan. Software tells the parts apart by all 32 bits. Version 1
+of the derivative is not release 1.0 of ``popa_rcr`` (``0x10640001``), so
+software that decodes only the version field would take the derivative for
+release 1.0. The host rule for release 1.0 parts in section TAP and MBIST
+does not apply to the derivative, whose MBIST request and run tag behave as
+in release 2.0. As for ``popa_rcr``, the chip's boundary-scan description
+lists the block's TAP with this IDCODE, behind the chip's own TAP.
+
+An MBIST run tests all 11 macros in parallel with the same March test:
+
+1. Load instruction ``1000`` and shift a 1 into bit 0 of the MBIST register.
+2. Capture the register until bit 1 (done) reads 1. The run takes about
+   21,100 ``clk`` cycles, as on ``popa_rcr``, because the 2,048-word banks set
+   its length (a done read 21,140 cycles after the request in the netlist
+   simulation of full-3).
+3. The run passed when bits 14:2 read 0. Bits 11:2 are the fail flags of
+   banks 0 to 9 and bit 14 that of the table. Bits 12 and 13 always read 0.
+4. Shift a 0 into bit 0 to end the run. The block clears its 512-word
+   carrier table, and every carrier must be configured again.
+
+Each of the 11 macros made faulty alone was reported alone, and the four
+run-tag cases passed, in the netlist simulations of full-3. The parallel run
+draws 134.1 mW (section Supply of popa_rcr_460).
+
+Scan of popa_rcr_460
+~~~~~~~~~~~~~~~~~~~~
+
+Scan uses 17 chains, as on ``popa_rcr``: ``scan_in[i]`` to ``scan_out[i]``
+with 318 or 319 flops for ``i`` = 0 to 15 on ``clk`` (5,092 flops), and chain
+16 of 62 flops on ``tck``, whose first two flops (``tdo`` and ``tdo_en``)
+take the falling edge. The chains hold all 5,154 scan flops and no spare
+flop. Their members and order follow the derivative's placement, so the
+chip's test program must generate the derivative's patterns from
+``popa_rcr_460.v`` of the views and cannot reuse ``popa_rcr``'s. The test
+conditions (``scan_mode``, the resets, 20 MHz on both clocks and the
+``scan_en`` timing) are those of section Scan. The netlist simulation shifted
+every chain of full-3's final netlist (375 shift cycles). No pattern set is
+delivered with the block, and none was generated here.
+
+Spare cells and decap of popa_rcr_460
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has 114 spare groups of ``popa_rcr``'s nine cells, all whole and
+none used (views-460-1). Every row site lies within 140.9 um of a whole group,
+against 150 um (``check-spares`` on full-3). The lowest window of logic holds
+6.81% decap, against 4% (``check-decap`` on full-3).
