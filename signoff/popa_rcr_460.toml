@@ -113,3 +113,19 @@ reason = "in scan_mode u_core.u_reset_sync passes rst_n straight to every clk fl
 [decks]
 extra_rules = false
 
+# faults
+[[fault]]
+patch = "tests/faults/table_clear_carriers.patch"
+fails = "bench:run/test=traffic"
+
+[[fault]]
+patch = "tests/faults/tile_period_long.patch"
+fails = "bench:run/test=traffic"
+
+[[fault]]
+patch = "tests/faults/pilot_gap_long.patch"
+fails = "bench:run/test=crossings"
+
+[[fault]]
+patch = "tests/faults/absent_bank_flags.patch"
+fails = "bench:run/test=mbist_fault"
