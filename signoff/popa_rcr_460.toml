@@ -129,3 +129,11 @@ fails = "bench:run/test=crossings"
 [[fault]]
 patch = "tests/faults/absent_bank_flags.patch"
 fails = "bench:run/test=mbist_fault"
+
+# A clear that stops one to four words short still raises in_ready inside its window, and sign-off's
+# simulator starts the memories at zero, so only the four-state bench sees the word left uncleared.
+[[fault]]
+name = "table_clear_last_word"
+patch = "tests/faults/table_clear_last_word.patch"
+command = "make DESIGN=popa_rcr_460 bench || { grep -h 'not cleared' build/popa_rcr_460/bench/*.log; exit 1; }"
+says = "words not cleared"
