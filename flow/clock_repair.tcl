@@ -79,8 +79,78 @@ estimate_parasitics -placement
 set lead $::env(SRAM_CLOCK_LEAD)
 set step $::env(CLOCK_PAD_STEP)
 set target [tcl::mathfunc::max {*}[lmap net $register_trees {mean_latency [tree_sinks $net]}]]
-set open_trees [concat $register_trees $sram_trees]
 set pads 0
+
+# With CLOCK_BRANCH_PADS, the earliness that every tree of a trunk tap shares is padded once, on the
+# tap's gate branch ahead of its tree, and only what is left is padded tree by tree.
+proc branch_trees {net} {
+  set trees {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend trees {*}[branch_trees [[$inst findITerm X] getNet]]
+    } elseif {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+      lappend trees [[$inst findITerm GCLK] getNet]
+    }
+  }
+  return $trees
+}
+
+proc branch_latest {trees offsets} {
+  set latest 0.0
+  foreach net $trees {
+    set name [$net getName]
+    if {[dict exists $offsets $name]} {
+      set latest [expr {max($latest, [mean_latency [tree_sinks $net]] + [dict get $offsets $name])}]
+    }
+  }
+  return $latest
+}
+
+set branch_pads 0
+if {[info exists ::env(CLOCK_BRANCH_PADS)] && $::env(CLOCK_BRANCH_PADS)} {
+  set offsets [dict create]
+  foreach net $register_trees {
+    dict set offsets [$net getName] 0.0
+  }
+  foreach net $sram_trees {
+    dict set offsets [$net getName] $lead
+  }
+  set branches [dict create]
+  foreach net [$block getNets] {
+    if {[string match clock_gates_*_net [$net getName]]} {
+      dict set branches $net [branch_trees $net]
+    }
+  }
+  set open_branches [dict keys $branches]
+  for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS) && [llength $open_branches] > 0} {incr round} {
+    set padded {}
+    foreach net $open_branches {
+      if {[branch_latest [dict get $branches $net] $offsets] < $target - $step} {
+        lappend padded [list $net [pad_tree $net [incr pads]]]
+      }
+    }
+    estimate_parasitics -placement
+    set open_branches {}
+    foreach entry $padded {
+      lassign $entry net pad
+      if {[branch_latest [dict get $branches $net] $offsets] > $target + $step} {
+        remove_pad $pad
+        incr pads -1
+      } else {
+        lappend open_branches $net
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set branch_pads $pads
+  puts "clock_repair: $branch_pads pad buffers on [dict size $branches] gate branches"
+}
+
+set open_trees [concat $register_trees $sram_trees]
 for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS) && [llength $open_trees] > 0} {incr round} {
   set padded {}
   foreach net $open_trees {
@@ -104,6 +174,27 @@ for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS) && [llength $open_trees] > 
   estimate_parasitics -placement
 }
 puts "clock_repair: $pads pad buffers in $round rounds, register trees at [format %.3f $target] ns"
+
+# Where every tck sink lies near its pin, the tree builder hangs its leaf buffers on the port, more of
+# them than the port may drive. They are split west to east among root buffers of equal depth.
+set tck_net [[$block findBTerm tck] getNet]
+set tck_loads {}
+foreach iterm [$tck_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tck_loads [list [lindex [$iterm getAvgXY] 1] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+if {[llength $tck_loads] > $::env(CTS_CLUSTER_SIZE)} {
+  set tck_loads [lsort -real -index 0 $tck_loads]
+  set groups [expr {int(ceil(double([llength $tck_loads]) / $::env(CTS_CLUSTER_SIZE)))}]
+  set size [expr {int(ceil(double([llength $tck_loads]) / $groups))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set pins [lmap entry [lrange $tck_loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 -buffer_name clock_root_tck_$group \
+      -net_name clock_root_tck_${group}_net
+  }
+  puts "clock_repair: $groups root buffers on tck for [llength $tck_loads] pins"
+}
 
 # latency and skew at the slow corner
 set register_latencies {}

@@ -207,18 +207,34 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
     set cell [lindex $delay_cells $step]
     foreach end $ends {
       lassign $end slack pin_name
-      set pin [get_pins $pin_name]
-      if {[get_property $pin slack_max] < $setup_floor} {
+      set pin [get_pins -quiet $pin_name]
+      set port [expr {$pin eq "" ? [get_ports $pin_name] : ""}]
+      if {[get_property [expr {$pin eq "" ? $port : $pin}] slack_max] < $setup_floor} {
         lappend kept_back $pin_name
         continue
       }
       set number [llength $added]
-      set old_net [[sta::sta_to_db_pin $pin] getNet]
-      set buffer [insert_buffer -load_pins $pin -buffer_cell $cell \
-        -buffer_name eco_hold_$number -net_name eco_hold_net_$number]
+      # an output port takes its delay cell on the whole net, at the port
+      if {$port ne ""} {
+        set bterm [$block findBTerm $pin_name]
+        set old_net [$bterm getNet]
+        if {[llength [$old_net getITerms]] != 1} {
+          error "eco: $pin_name shares its net with other loads, so its delay cell would delay them too"
+        }
+        set buffer [insert_buffer -net [$old_net getName] -buffer_cell $cell \
+          -buffer_name eco_hold_$number -net_name eco_hold_net_$number]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set found 1
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        set old_net [[sta::sta_to_db_pin $pin] getNet]
+        set buffer [insert_buffer -load_pins $pin -buffer_cell $cell \
+          -buffer_name eco_hold_$number -net_name eco_hold_net_$number]
+        # at the pin itself, because a macro's location is its corner, up to 780 um from the pin
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      }
       set inst [$block findInst [get_full_name $buffer]]
-      # at the pin itself, because a macro's location is its corner, up to 780 um from the pin
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       if {!$found} {
         error "eco: $pin_name has no shape to place its delay cell at"
       }

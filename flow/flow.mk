@@ -10,7 +10,9 @@ VIEWS_LOG_DIR = $(abspath build/views_logs)
 FLOW_SRAMS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 else
 FLOW_CONFIG := $(FLOW_DIR_PATH)/$(DESIGN).mk
-FLOW_WORK = build/$(DESIGN)/flow
+# LAYOUT_NAME gives a trial layout a run folder of its own beside the default one
+LAYOUT_NAME ?= flow
+FLOW_WORK = build/$(DESIGN)/$(LAYOUT_NAME)
 VIEWS_DIR = $(abspath build/$(DESIGN)/views)
 VIEWS_LOG_DIR = $(abspath build/$(DESIGN)/views_logs)
 FLOW_SRAMS = $(FLOW_SRAMS_$(DESIGN))

@@ -2,7 +2,7 @@ export DESIGN = popa_rcr_460
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export DESIGN_NAME = popa_rcr_460
-export WORK_HOME = $(PROJECT_DIR)/build/popa_rcr_460/flow
+export WORK_HOME = $(PROJECT_DIR)/build/popa_rcr_460/$(or $(LAYOUT_NAME),flow)
 
 # libraries
 SRAM_NAMES = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -37,3 +37,17 @@ export CLOCK_REGIONS = slot_1 channel_1 slot_2 channel_2 east
 # A pad drives the next pad or the top buffer of its tree, which the smallest buffer does as well. With
 # buf_8 the pads filled the east band's rows at the trunk (full-1: 999 pads, a decap window at 3.45 %).
 export CLOCK_PAD_CELL = sg13g2_buf_2
+# Registers stand farther apart than in popa_rcr, so leaf clusters of 60 um held under three sinks (trial-1:
+# 1,831 leaf buffers for 5,100 sinks, 2.9 mW). Clusters of twice that diameter fill closer to the fanout limit.
+export CTS_CLUSTER_DIAMETER = 120
+# The earliness that every tree of a trunk tap shares is padded once on the tap's gate branch.
+export CLOCK_BRANCH_PADS = 1
+
+# scan enable
+# the clock gates' test enables get a branch of their own from the south pin
+export SCAN_ENABLE_GATE_BRANCH = 1
+
+# placement regions
+# The TAP stands at the south end of channel 1, beside the test pins. The MBIST controller stands at the
+# middle of the box that its 11 collars span, where its longest path to a collar is shortest.
+export PLACEMENT_REGIONS = tap u_core.u_tap.* 649 20 788 160 mbist u_core.u_mbist.* 1165 1042 1365 1242

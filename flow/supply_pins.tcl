@@ -46,3 +46,5 @@ foreach net_name {VDD VSS} {
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -floorplanning -error_file $::env(REPORTS_DIR)/2_4_pdn_$net_name.rpt
 }
+
+source $::env(FLOW_DIR)/regions.tcl
