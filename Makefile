@@ -44,8 +44,11 @@ help:
 	@echo "make check-lef           the abstract view's outline and pins against release 1.1's"
 	@echo "make sim-netlist         scan, reset and MBIST simulations of the final netlist"
 	@echo "make ci                  the checks that run on every landing"
-	@echo "make signoff             everything from a clean checkout, then sign-off"
-	@echo "make signoff-460         the derivative's layout and views, its sign-off and its own checks"
+	@echo "make check-release-2.0   popa_rcr's final DEF and GDS against release 2.0's"
+	@echo "make check-abstract      the derivative's abstract view against its pin plan"
+	@echo "make signoff             both levels from a clean checkout: layouts, views, sign-off and own checks"
+	@echo "make signoff DESIGN=NAME one level alone (popa_rcr or popa_rcr_460)"
+	@echo "make signoff-460         the derivative alone, as make signoff DESIGN=popa_rcr_460"
 
 # rtl, with port lists of the kit cells
 lint:
@@ -91,31 +94,79 @@ equivalence-2.0:
 	$(EQUIVALENCE_COMMAND) -r $(RELEASE_2_0_NETLIST) $(SYNTH_NETLIST) build/equivalence-2.0
 
 # from a clean checkout to the filled GDS, the hand-off views, sign-off and the own checks
+# Without DESIGN on the command line, make signoff signs off both levels and fails if either fails.
+# popa_rcr's build (releases 1.1 and 2.0 rebuilt, its layout and views) runs beside the derivative's build
+# and sign-off, and the two sign-off runs follow each other, each on a layout that no run is writing.
 # Release 1.1 is rebuilt from its own commit, for the outline and pins that release 2.0 keeps, and
-# release 2.0 for the netlist that main's must equal.
+# release 2.0 for the netlist that main's must equal and the final layout that main's must keep.
 # The own checks also run after a failed sign-off, and the target fails if any failed.
 # The netlist simulations run on the netlist handed over in the views.
-# The derivative has no release to keep, so it skips both rebuilds, equivalence-2.0 and check-lef.
-# The recipe calls make, so make -n runs it too, sign-off included.
-SIGNOFF_ARGS ?=
+# The derivative has no release to keep, so it skips both rebuilds and the comparisons with them, and
+# checks its abstract against its own pin plan.
+# SIGNOFF_ARGS_popa_rcr and SIGNOFF_ARGS_popa_rcr_460 pass options to each level's sign-off run.
+# The recipes call make, so make -n runs them too, sign-off included.
+SIGNOFF_ARGS ?= $(SIGNOFF_ARGS_$(DESIGN))
 ifeq ($(DESIGN),popa_rcr)
 SIGNOFF_LOG = build/signoff.log
 SIGNOFF_BASES = base-1.1 base-2.0
-SIGNOFF_RELEASE_CHECKS = equivalence-2.0 check-lef
+SIGNOFF_RELEASE_CHECKS = equivalence-2.0 check-lef check-release-2.0
 else
 SIGNOFF_LOG = $(DESIGN_BUILD)/signoff.log
+SIGNOFF_RELEASE_CHECKS = check-abstract
 endif
-signoff: synth $(SIGNOFF_BASES) layout-eco views
+.PHONY: signoff-build signoff-run signoff-checks signoff-level signoff-both check-release-2.0
+
+signoff-build: synth $(SIGNOFF_BASES) layout-eco views
+
+signoff-run: signoff-build
 	mkdir -p $(dir $(SIGNOFF_LOG))
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG)
+
+signoff-checks: signoff-build
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
-	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory check-layout NETLIST=$(VIEWS_DIR)/$(DESIGN).v || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	for check in $(SIGNOFF_RELEASE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory -k sim-netlist NETLIST=$(VIEWS_DIR)/$(DESIGN).v || status=1; \
 	exit $$status
 
-# the derivative's first full pass
+signoff-level: signoff-build
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+signoff-both:
+	mkdir -p build/popa_rcr_460
+	status=0; \
+	( $(MAKE) --no-print-directory DESIGN=popa_rcr signoff-build > build/popa_rcr-build.log 2>&1 ) & build=$$!; \
+	$(MAKE) --no-print-directory DESIGN=popa_rcr_460 signoff-run || status=1; \
+	( $(MAKE) --no-print-directory DESIGN=popa_rcr_460 signoff-checks > build/popa_rcr_460/signoff-checks.log 2>&1 ) & checks=$$!; \
+	wait $$build || { status=1; tail -30 build/popa_rcr-build.log; }; \
+	$(MAKE) --no-print-directory DESIGN=popa_rcr signoff-run || status=1; \
+	$(MAKE) --no-print-directory DESIGN=popa_rcr signoff-checks || status=1; \
+	wait $$checks || status=1; \
+	cat build/popa_rcr_460/signoff-checks.log; \
+	grep -h '^SIGNOFF ' build/signoff.log build/popa_rcr_460/signoff.log; \
+	exit $$status
+
+ifeq ($(origin DESIGN),command line)
+signoff: signoff-level
+else
+signoff: signoff-both
+endif
+
+# the derivative's sign-off alone
 signoff-460:
 	$(MAKE) --no-print-directory DESIGN=popa_rcr_460 signoff
+
+# main's final layout of popa_rcr against release 2.0's, rebuilt from its commit: the DEF by release 2.0's
+# checksum once the generate scope of the table macro is taken out of its names, the GDS record by record
+RELEASE_2_0_SCOPE = s/u_table_if\.u_sram\.gen_1024\.u_macro/u_table_if.u_sram.u_macro/g
+check-release-2.0: base-2.0
+	@[ "$(DESIGN)" = popa_rcr ] || { echo "check-release-2.0: release 2.0 is popa_rcr's, not $(DESIGN)'s"; exit 1; }
+	set -o pipefail; mkdir -p $(CHECK_DIR); \
+	{ sed '$(RELEASE_2_0_SCOPE)' $(FINAL_RESULTS)/6_final.def | sha256sum | \
+	    awk -v want=$$(cut -d' ' -f1 $(RELEASE_2_0_CHECKSUM)) '{ print "check-release-2.0: DEF", $$1; if ($$1 != want) { print "check-release-2.0: DEF differs from release 2.0 (" want ")"; exit 1 } }' && \
+	  python3 scripts/compare_gds.py $(RELEASE_2_0_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds; } 2>&1 | \
+	  tee $(CHECK_DIR)/check_release_2.0.log
