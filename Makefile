@@ -162,11 +162,13 @@ signoff-460:
 
 # main's final layout of popa_rcr against release 2.0's, rebuilt from its commit: the DEF by release 2.0's
 # checksum once the generate scope of the table macro is taken out of its names, the GDS record by record
+# with the same names, which it carries as property values
 RELEASE_2_0_SCOPE = s/u_table_if\.u_sram\.gen_1024\.u_macro/u_table_if.u_sram.u_macro/g
 check-release-2.0: base-2.0
 	@[ "$(DESIGN)" = popa_rcr ] || { echo "check-release-2.0: release 2.0 is popa_rcr's, not $(DESIGN)'s"; exit 1; }
 	set -o pipefail; mkdir -p $(CHECK_DIR); \
 	{ sed '$(RELEASE_2_0_SCOPE)' $(FINAL_RESULTS)/6_final.def | sha256sum | \
 	    awk -v want=$$(cut -d' ' -f1 $(RELEASE_2_0_CHECKSUM)) '{ print "check-release-2.0: DEF", $$1; if ($$1 != want) { print "check-release-2.0: DEF differs from release 2.0 (" want ")"; exit 1 } }' && \
-	  python3 scripts/compare_gds.py $(RELEASE_2_0_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds; } 2>&1 | \
+	  python3 scripts/compare_gds.py --rename u_table_if.u_sram.gen_1024.u_macro=u_table_if.u_sram.u_macro \
+	    $(RELEASE_2_0_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds; } 2>&1 | \
 	  tee $(CHECK_DIR)/check_release_2.0.log

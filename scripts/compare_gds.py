@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 """Compares two GDS files record by record, leaving out the time stamps of the library and its cells.
 
-    compare_gds.py REFERENCE.gds CANDIDATE.gds
+    compare_gds.py [--rename FROM=TO ...] REFERENCE.gds CANDIDATE.gds
 
-Exit status 0 when every other record is equal, 1 on the first difference or an unreadable file.
+The instance names that the layout carries as property values may be renamed in the candidate first
+(FROM replaced by TO), as the table macro's generate scope is. Exit status 0 when every other record
+is equal, 1 on the first difference or an unreadable file.
 """
 import sys
 
 # BGNLIB and BGNSTR carry the modification and access times
 TIMESTAMPED = {0x01, 0x05}
+PROPVALUE = 0x2C
 
 
 def records(path):
@@ -31,9 +34,14 @@ def records(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    renames = []
+    while len(arguments) > 2 and arguments[0] == "--rename" and "=" in arguments[1]:
+        renames.append(arguments[1].encode().split(b"=", 1))
+        arguments = arguments[2:]
+    if len(arguments) != 2:
         sys.exit(__doc__)
-    reference, candidate = sys.argv[1:]
+    reference, candidate = arguments
     count = 0
     try:
         pairs = zip(records(reference), records(candidate), strict=True)
@@ -41,7 +49,14 @@ def main():
             if left[0] != right[0] or left[1] != right[1]:
                 print(f"compare_gds: record {count} differs in type: {left[0]:#04x} against {right[0]:#04x}")
                 sys.exit(1)
-            if left[0] not in TIMESTAMPED and left[2] != right[2]:
+            if left[0] == PROPVALUE and renames:
+                value = right[2].rstrip(b"\0")
+                for old, new in renames:
+                    value = value.replace(old, new)
+                if left[2].rstrip(b"\0") != value:
+                    print(f"compare_gds: record {count} (property value) differs")
+                    sys.exit(1)
+            elif left[0] not in TIMESTAMPED and left[2] != right[2]:
                 print(f"compare_gds: record {count} (type {left[0]:#04x}) differs")
                 sys.exit(1)
     except (OSError, ValueError) as error:
@@ -50,7 +65,8 @@ def main():
     if count == 0:
         print("compare_gds: no records read")
         sys.exit(1)
-    print(f"compare_gds: {count} records equal but for time stamps")
+    renamed = " and the renamed instance names" if renames else ""
+    print(f"compare_gds: {count} records equal but for time stamps{renamed}")
 
 
 if __name__ == "__main__":
