@@ -165,6 +165,48 @@ if part == "feol":
                 rules["GFil_size_x"] + rules["GFil_c"], rules["GFil_size_y"] + rules["GFil_c"], "fill_gatpoly")
     note(f"Activ {activ}, GatPoly {poly}")
 
+# FILL_METAL_BARS=1 adds bars in the room that the squares leave between routed wires. It stays
+# unset for popa_rcr, so that its released fill does not change.
+metal_bars = os.environ.get("FILL_METAL_BARS", "")
+if metal_bars not in ("", "1"):
+    sys.exit(f"fill: FILL_METAL_BARS is '{metal_bars}', not 1 or unset")
+
+
+def spans(low, high, longest, space, grid):
+    # equal spans of at most the longest length, the given space apart, from low to high
+    count = -(-(high - low + space) // (longest + space))
+    size = (high - low - (count - 1) * space) // count // grid * grid
+    return [(low + step * (size + space), low + step * (size + space) + size) for step in range(count)]
+
+
+def fill_bars(region, layer, vertical):
+    # The room that can hold the narrowest bar is grown by half the fill spacing, cut into rectangles
+    # and each rectangle shrunk back, so that bars of neighbouring rectangles keep the full spacing.
+    # Cuts across the routing direction split the channels between wires at their steps, which
+    # gave more fill than cuts along it.
+    half = um(fill_spacing / 2)
+    narrowest = um(1.0)
+    longest = um(rules["MFil_a2"])
+    grid = um(0.005)
+    room = region.sized(-narrowest // 2).sized(narrowest // 2).sized(half)
+    cuts = db.Polygon.PO_horizontal if vertical else db.Polygon.PO_vertical
+    bars = db.Region()
+    for piece in room.decompose_convex(cuts).each():
+        polygon = piece.polygon
+        if not polygon.is_box():
+            continue
+        box = polygon.bbox()
+        left, bottom, right, top_edge = box.left + half, box.bottom + half, box.right - half, box.top - half
+        if right - left < narrowest or top_edge - bottom < narrowest:
+            continue
+        for x1, x2 in spans(left, right, longest, 2 * half, grid):
+            for y1, y2 in spans(bottom, top_edge, longest, 2 * half, grid):
+                bars.insert(db.Box(x1, y1, x2, y2))
+    bars = bars.inside(region)
+    top.shapes(layout.layer(layer, 22)).insert(bars)
+    return bars.count()
+
+
 # metals: squares of 2.4 um, then squares of 1 um in what is left
 metal_spacing = rules["MFil_c"] + 0.08
 fill_spacing = rules["MFil_b"]
@@ -176,6 +218,10 @@ for layer in [layer for layer in (8, 10, 30, 50, 67) if part == str(layer)]:
     metal_area -= db.Region(top.begin_shapes_rec(layout.layer(layer, 22))).sized(um(fill_spacing))
     small = fill(metal_area, [((layer, 22), (0.0, 0.0, 1.0, 1.0))], 1.6, 1.6, f"fill_metal_{layer}_small")
     note(f"layer {layer}: {large} large and {small} small")
+    if metal_bars:
+        metal_area -= db.Region(top.begin_shapes_rec(layout.layer(layer, 22))).sized(um(fill_spacing))
+        bars = fill_bars(metal_area, layer, layer in (10, 50))
+        note(f"layer {layer}: {bars} bars")
 
 # TopMetal1 in bars of 5 x 10 um; TopMetal2 belongs to the chip and gets none
 if part == "126":
