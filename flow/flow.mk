@@ -115,9 +115,11 @@ layout-final: layout-route
 FILL_DIR = $(abspath $(FLOW_WORK)/objects/fill)
 FILL_PARTS = feol 8 10 30 50 67 126
 FILL_PYTHON = $(or $(PYTHON_EXE),python3)
+# the derivative's logic region needs bars between the routed wires as well as squares
+FILL_ENV = $(if $(filter popa_rcr_460,$(DESIGN)),FILL_METAL_BARS=1,env -u FILL_METAL_BARS)
 layout-fill:
 	rm -rf $(FILL_DIR) && mkdir -p $(FILL_DIR)
-	printf '%s\n' $(FILL_PARTS) | xargs -P $(words $(FILL_PARTS)) -I{} $(FILL_PYTHON) flow/fill.py part \
+	printf '%s\n' $(FILL_PARTS) | $(FILL_ENV) xargs -P $(words $(FILL_PARTS)) -I{} $(FILL_PYTHON) flow/fill.py part \
 	  $(FLOW_RESULTS)/6_1_merged.gds $(FILL_DIR)/{}.gds RM_IHPSG13 {}
 	$(FILL_PYTHON) flow/fill.py merge $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/6_final.gds RM_IHPSG13 \
 	  $(foreach part,$(FILL_PARTS),$(FILL_DIR)/$(part).gds)
