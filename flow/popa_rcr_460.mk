@@ -38,8 +38,9 @@ export CLOCK_REGIONS = slot_1 channel_1 slot_2 channel_2 east
 # buf_8 the pads filled the east band's rows at the trunk (full-1: 999 pads, a decap window at 3.45 %).
 export CLOCK_PAD_CELL = sg13g2_buf_2
 # Registers stand farther apart than in popa_rcr, so leaf clusters of 60 um held under three sinks (trial-1:
-# 1,831 leaf buffers for 5,100 sinks, 2.9 mW). Clusters of twice that diameter fill closer to the fanout limit.
-export CTS_CLUSTER_DIAMETER = 120
+# 1,831 leaf buffers for 5,100 sinks, 2.9 mW). At 120 um the leaf wires spread the latest trees beyond the
+# skew margin (0.585 ns); 90 um keeps most of the saving.
+export CTS_CLUSTER_DIAMETER = 90
 # The earliness that every tree of a trunk tap shares is padded once on the tap's gate branch.
 export CLOCK_BRANCH_PADS = 1
 
