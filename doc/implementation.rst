@@ -496,11 +496,11 @@ at mid-height on the west edge. There is no west column.
    * - Channel 1
      - 138.8
      - Bank interfaces 0 and 1 at its south end, 2 and 3 at its north end,
-       the scan and TAP pins at its south end
+       the scan and TAP pins and the TAP at its south end
    * - Bank column 2
      - 646.70
      - Banks 1 (south) and 3 (north), pins west. In the middle slot: the
-       lane, bank channel 1, the TAP and the MBIST controller
+       lane, bank channel 1 and the MBIST controller
    * - Bank column 3
      - 646.70
      - Banks 4, 6, 8, pins east, back to back with column 2
@@ -528,10 +528,9 @@ buses between the estimator, the loop and the lane do not cross a macro.
 
 The contents above are where the placer put each unit's registers (run
 place-1). As in popa_rcr's layout, the accumulator went to channel 2, which
-serves three of the five pairs. The TAP and the MBIST controller went to the
-slot of column 2, about 0.9 mm north of the test pins, rather than to the
-south end of channel 1. Their paths are on ``tck`` with over 46 ns of slack,
-so they are not held there.
+serves three of the five pairs. Left free, the TAP and the MBIST controller
+went to the slot of column 2, the TAP about 0.9 mm north of the test pins.
+Both are now held by placement regions (Closure of popa_rcr_460).
 
 The outline follows from the banks and was derived from the first
 synthesized netlist of the derivative (40,168 cells with the 11 macros,
@@ -594,7 +593,7 @@ as:
    * - Placeable utilization
      - 43.2% derived, 43.86% measured at placement (place-1)
 
-Sign-off holds the die area by a goal in the derivative's configuration.
+Sign-off holds the die area by a goal in the derivative's limits.
 
 The frozen netlist has 40,168 cells (``scripts/unit_cells.py``; sign-off's
 own count is 40,157), 95.6% of the plan's estimate of 42,000, with 5,154
@@ -644,3 +643,136 @@ One lane saves 8,373 cells against the plan's 8,800, and two bank interfaces
 382 against its 670. The one lane is 353 cells larger than popa_rcr's lane 0,
 because the serial lane keeps both the even and the odd result registers and
 adds a parity stage.
+
+Closure of popa_rcr_460
+-----------------------
+
+The derivative was closed from its first full pass (full-3) by changes to the
+fill, the clock tree, the placement of the TAP and the MBIST controller, and
+the ``scan_en`` distribution. Each is a setting of the derivative in
+``flow/popa_rcr_460.mk`` or acts on a case that popa_rcr's layout does not
+have, and popa_rcr's final DEF and GDS stay release 2.0's
+(``make check-release-2.0``). The trials and their figures are in
+runs/popa_rcr_460-layout-2.rst. The released layout is full-5, which repeats
+trial-4 (the final DEFs are identical).
+
+Fill
+~~~~
+
+In the 800 um window (400,800)-(1200,1600) over the logic region, the routed
+wires cover 9.7% of Metal2, 11.6% of Metal3 and 9.5% of Metal5, and no bank's
+metal lifts the window. Room for fill was not short (47.9% of Metal2 was
+free), but short pin stubs cut it into one shape full of holes, and the
+squares of 2.4 and 1 um, laid on one grid a shape, landed only where that grid
+met a gap. With ``FILL_METAL_BARS``, set for the derivative only, a pass after
+the squares cuts the remaining room across each layer's routing direction into
+bars 1 to 5 um long, 0.5 um from wires and 0.6 um from other fill. On full-3's
+layout the window rose from 20.69% to 29.38% on Metal2, 20.81% to 30.37% on
+Metal3 and 24.62% to 33.55% on Metal5, against the kit's 25%, and every block
+rule of the density check passed on full-4 as well.
+
+Clock tree
+~~~~~~~~~~
+
+full-3 balanced its 128 trees with 980 ``sg13g2_buf_2`` pads. The target is
+the latest register tree (2.668 ns), and the trees stand early for three
+reasons:
+
+- Position on the trunk. The trunk runs 2.9 mm east from ``clk`` on the west
+  edge, so the gates of the slots and channel 1 receive the clock up to
+  1.3 ns before those of the east band. Trees in the two slots and channel 1
+  held 603 of the pads.
+- Depth. A gated tree of two to twelve sinks has little or no tree below its
+  gate, against about 1 ns below a gate of 40 sinks spread over the height
+  of channel 2. 41 such trees held 449 pads, and the SRAM trees (the gate
+  beside the two clock pins) belong to them.
+- The latest tree sets the target for all. In full-3 one gated tree of the
+  egress FIFO in the east band stood 0.15 ns after every other tree.
+
+The pads draw little power: 0.357 mW of the clock tree's 5.474 mW in
+signoff-460-1. The tree builder's buffers drew 4.896 mW, and 1,784 of its
+2,353 buffers were leaves, with 2.9 sinks each on average, because the
+derivative's registers stand farther apart than popa_rcr's and a cluster was
+limited to 60 um.
+
+Changes:
+
+1. Shared pads at the trunk's taps (``CLOCK_BRANCH_PADS``). The earliness
+   that every tree behind a tap's gate branch shares is padded once on that
+   branch, and only the rest tree by tree.
+2. Leaf clusters of 90 um (``CTS_CLUSTER_DIAMETER``). At 120 um (full-4) the
+   leaf wires spread the latest trees, and the own check's skew rose to
+   0.585 ns.
+3. The ``tck`` tree: with the TAP beside its pin, the tree builder hung nine
+   leaf buffers on the port, over the fanout limit of 8. Root buffers of equal
+   depth now take them, split west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-3
+     - full-5
+   * - Pads (shared on branches)
+     - 980 (0)
+     - 620 (22)
+   * - Tree builder's buffers, of which leaves
+     - 2,353, 1,784
+     - 1,999, 1,466
+   * - Clock tree power (pads, buffers)
+     - 0.357, 4.896 mW
+     - 0.342, 4.771 mW
+   * - Own check: insertion, skew (clk)
+     - 2.298 to 2.837 ns, 0.540 ns
+     - 2.487 to 2.919 ns, 0.432 ns
+   * - ``tck`` insertion, skew
+     - 0.683 ns mean (views)
+     - 0.281 to 0.331 ns, 0.050 ns
+
+The full-5 power figures are from the quick sign-off run of trial-4, whose
+layout full-5 repeats. The pads left are mostly the depth of small trees
+(269 pads on 38 trees of up to twelve sinks) and the channel-2 and east-band
+trees, which the later target (2.797 ns) leaves early. Building the small
+trees deeper would be padding by another name, so they stay padded.
+
+TAP and MBIST controller
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement regions (``PLACEMENT_REGIONS``) hold the TAP's 62 registers in
+649 to 788 um by 20 to 160 um, the south end of channel 1 beside the test pins,
+and the MBIST controller's registers in 1,165 to 1,365 um by 1,042 to
+1,242 um. The TAP's logic follows its registers. The MBIST controller's timed
+paths are on ``clk`` to the 11 collars, whose registers lie in channel 1 (banks
+0 to 3), channel 2 (banks 4 to 9) and beside the table in slot 1, between 326
+and 2,205 um east and 403 and 1,882 um north. Its longest path to a collar is
+shortest at the middle of that box, (1,265, 1,142) um, in the slot of column
+2. The sum of its distances is the same anywhere between the two channels, and
+its paths to the TAP's synchronizers cross clock domains and are not timed as
+a period, so they do not move it. In full-5 the TAP's registers lie at a
+median of (703, 129) um and the controller's at (1,176, 1,113) um.
+
+The TAP's tree starts at the ``tck`` pin and is 0.05 ns wide (above). Its port
+paths are given in the integration notes from the released views.
+
+Setup margin and scan_en
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+full-3's flow ECO had its worst setup at ``scan_en`` into the lane's clock gate
+copy in slot 1 (SCE, +0.149 ns), while sign-off's worst in func and mbist was
++0.429 ns. The two time different modes. The flow's constraints time function
+and shift together, with ``scan_en`` free and budgeted at half the function
+period from the mean clock arrival, so a clock gate, which samples its test
+enable on its early clock, has about 1.5 ns less than a register. Sign-off's
+func and mbist modes hold ``scan_en`` at 0 by case analysis, and its shift mode
+times it at 20 MHz. Both apply 5% OCV, and the flow's extraction scales one
+nominal extraction by corner where sign-off extracts each corner. The locked
+limits judge sign-off's modes, so the flow's figure is a margin of the flow.
+
+The flow had built the ``scan_en`` tree from the weakest cells for over 5,000
+sinks, 3.7 ns from the south pin to slot 1. With
+``SCAN_ENABLE_GATE_BRANCH`` the 121 clock gates' test enables leave that tree
+for a branch of their own: an ``sg13g2_buf_16`` at the pin and an
+``sg13g2_buf_8`` at the middle of each region's gates. The worst ``scan_en``
+path into a clock gate is now +0.751 ns at the function period (trial-4, at
+bank 8's gate), above the flow's worst other path (+0.510 ns at a bank's
+read-data capture).

@@ -225,9 +225,46 @@ In run signoff-460-1 the derivative's bench passed 16 of 16 items, with
 of 4,023,591 ns (460 tiles in 77,281 cycles of each frame). The checks of the
 serial acceptance and of the carrier bound were seen to fail on faulty copies
 of the RTL (a parser accepting a data beat every cycle, a carrier bound of 640),
-and the model check fails with 17 words a slot in both configurations. Not yet
-seen to fail on a bad input: the 512-word clear check, the 184-cycle and
-16-cycle bounds, and the absent banks' flags reading 1.
+and the model check fails with 17 words a slot in both configurations.
+
+The derivative's sign-off configuration plants five faults of its own
+(``[[fault]]``, patches in ``tests/faults/``), and its ``faults`` check caught
+each of them (run lead-faults, 5 of 5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+     - First message
+   * - Table clear sized by the 460 carriers, words 460 to 511 left
+     - sign-off's bench, ``traffic``
+     - ``in_ready rose 464 cycles after rst_n rose, outside 512 to 520``
+   * - Parser holds ``in_ready`` low 20 cycles after every tile
+     - sign-off's bench, ``traffic``
+     - ``tile period of 189 cycles, over the limit of 184``
+   * - Pilot gap of 17 cycles
+     - sign-off's bench, ``crossings``
+     - ``pilot-to-data gap of carrier 8 is 17 cycles``
+   * - Fail flags of the absent banks 10 and 11 tied high
+     - sign-off's bench, ``mbist_fault``
+     - ``MBIST register 3083, expected 0083``
+   * - Table clear one word short, word 511 left
+     - the four-state bench (``make DESIGN=popa_rcr_460 bench``)
+     - ``table after the first clear: 1 of 512 words not cleared``
+
+Sign-off's bench misses the last fault. Its simulator starts the memories at
+zero, no aborted memory test leaves ones in word 511, and ``in_ready`` still
+rises inside its window of 512 to 520 cycles, so a clear one to four words
+short escapes it (the window arithmetic, only the one-word case was run). The
+four-state bench checks every word after the first clear and catches it. The
+16-cycle gap bound cannot fail alone, because the bench also holds every gap at
+exactly 14 cycles and that check fails first. With the tile-period fault,
+``mbist_fault`` also reported a missing clock edge at the table macro: the
+reset fell exactly on a falling ``clk`` edge during a table clear, and the
+memory model's reset exclusion loses that race. The bench is locked, so these
+stand as its weaknesses. ``tests/faults/table_clear_short.patch``, written for
+an earlier ``table_control``, no longer applies to the RTL and is not planted.
 
 Coverage and mutants
 --------------------
