@@ -464,6 +464,60 @@ something follows the table.
      - 0
      - 821,898
      - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
+   * - 460-trial-1
+     - popa_rcr_460, ECO, GDS (regions, scan_en branch, branch pads)
+     - quick sign-off +0.336
+     - 0
+     - quick sign-off +0.069
+     - none short (9,808 tracks over)
+     - 0
+     -
+     - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
+   * - 460-trial-2
+     - popa_rcr_460, ECO, GDS (leaf clusters of 120 um)
+     - quick sign-off +0.549
+     - 0
+     - quick sign-off +0.050
+     - none short (6,090 tracks over)
+     - 0
+     -
+     - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
+   * - 460-full-4
+     - popa_rcr_460, ECO, GDS (tck root buffers, fill bars)
+     - quick sign-off +0.470
+     - 0
+     - quick sign-off +0.052
+     - none short (not kept)
+     - 0
+     -
+     - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
+   * - 460-trial-4
+     - popa_rcr_460, ECO, GDS (leaf clusters of 90 um)
+     - quick sign-off +0.627
+     - 0
+     - quick sign-off +0.058
+     - none short (6,007 tracks over)
+     - 0
+     -
+     - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
+   * - 460-trial-5
+     - popa_rcr_460, ECO, GDS (120 um, SRAM lead 0.30 ns; not kept)
+     - +0.303 (ECO)
+     - 0
+     - +0.065 (ECO)
+     - none short (3,276 tracks over)
+     - 0
+     -
+     - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
+   * - 460-full-5
+     - popa_rcr_460, ECO, GDS (commit 2a2b0c0; repeats 460-trial-4)
+     - see release-7
+     - 0
+     - see release-7
+     - none short (6,007 tracks over)
+     - 0
+     -
+     - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
 
 Sign-off runs (whole runs of the sign-off command on a layout's final DEF and
 GDS, unless the layout column names ``--only``):
@@ -576,6 +630,18 @@ GDS, unless the layout column names ``--only``):
      - PARTIAL, all five passed: coverage 99.1% and 96.6%, mutants 29 of 30
        and 17 of 20
      - verification notes, Coverage and mutants of popa_rcr_460
+   * - lead-faults
+     - popa_rcr_460 (``--only faults``)
+     - PASS: 5 of 5 faults caught
+     - verification notes, Testbench of popa_rcr_460
+   * - 460-trial-1, 460-trial-2 quick
+     - ``--only slack,clocks,electrical,power``
+     - FAIL on electrical (``tck`` fanout 9); the rest passed, 17.315 and 16.572 mW
+     - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
+   * - 460-full-4, 460-trial-4 quick
+     - ``--only slack,clocks,electrical,power``
+     - all four passed, 16.542 and 16.928 mW
+     - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
 
 Own-check runs on the final layout, outside the sign-off command:
 
@@ -660,3 +726,36 @@ Own-check runs on the final layout, outside the sign-off command:
        the clean MBIST run of 11 macros, each of banks 0 to 9 and the table
        faulty alone, and 4 run-tag cases (69 s)
      - `popa_rcr_460 layouts <popa_rcr_460-layout-1.rst>`_
+   * - 460-full-4 checks
+     - 460-full-4
+     - ``check-clock`` passed (skew 0.585 ns, over full-3's 0.540 ns),
+       decap (lowest 6.61%), spares (134.6 um), supply and MBIST drop passed;
+       ``check-density`` passed 35 of 35 with the fill bars
+     - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
+   * - 460-trial-4, 460-trial-5 clock checks
+     - 460-trial-4, 460-trial-5
+     - ``check-clock`` passed: skew 0.432 and 0.522 ns
+     - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
+   * - density-460-2 and drc-460-2
+     - full-3's merged GDS filled with the bars (``check-density``;
+       ``--only drc`` on a copy of the configuration)
+     - DENSITY PASS, 35 of 35 rules; drc PASS, 3 of 3
+     - implementation notes, Closure of popa_rcr_460
+   * - release-2.0-main
+     - main's popa_rcr layout with the closure's shared scripts and the fill
+       setting (``make check-release-2.0``)
+     - DEF sha256 ``a001c13a...`` (release 2.0's); GDS equal to release
+       2.0's in 16,875,230 records but time stamps
+     - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
+   * - compare-gds-bad
+     - release 2.0's GDS with one coordinate changed, cut short, missing, and
+       main's GDS without the rename
+     - ``scripts/compare_gds.py`` failed on each
+     - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
+   * - views-460-1 and abstract-bad-460-1
+     - full-3's views (``make DESIGN=popa_rcr_460 views``, ``check-views``,
+       ``check-abstract``); 13 faulty abstracts and a missing file
+       (``make check-abstract-faults``)
+     - views made and both checks passed; the abstract check failed on each
+       bad input with its own message
+     - integration notes, Derivative popa_rcr_460

@@ -180,6 +180,27 @@ cells, hold before the ECO +0.048 ns at a bank's data input). Sign-off's hold
 after it, +0.058 ns in trial-4, covers the repair's optimism of 12 ps seen in
 release 2.0.
 
+popa_rcr unchanged
+------------------
+
+After the closure's shared changes (the ECO's port ends, the ``tck`` root
+buffers, the hooks that act only on a derivative setting, and the fill bars
+behind their setting), main's popa_rcr was laid out again with ``make
+layout-eco`` and compared with release 2.0, rebuilt from its commit, by ``make
+check-release-2.0`` (run release-2.0-main)::
+
+    check-release-2.0: DEF a001c13a64f2da17685d36c51801ff80ef3e57d52080fa297a17342ffc39c106
+    compare_gds: 16875230 records equal but for time stamps and the renamed instance names
+
+The DEF has release 2.0's recorded checksum once the table macro's generate
+scope is taken out of its names. The GDS carries the same names as property
+values, and without the rename the comparison stops at record 4,857,460.
+popa_rcr's tree step printed no ``tck`` root buffer (its port drives fewer
+than nine pins), and its fill ran with ``FILL_METAL_BARS`` unset. The
+comparison script was seen to fail on release 2.0's GDS with one coordinate
+changed (record 788,119), cut short at 50 MB and missing (run
+compare-gds-bad).
+
 Not run on the trials
 ---------------------
 
