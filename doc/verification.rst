@@ -540,6 +540,21 @@ shapes; antenna figures and obstructions are only counted). It fails on a miss, 
 line or value it cannot parse, and it was seen to fail on copies of the views
 made by ``tests/cases/views_faults.py`` (run views-bad-1).
 
+The derivative has no earlier release, so ``make DESIGN=popa_rcr_460
+check-abstract`` holds its abstract to its own pin plan instead
+(``scripts/check_abstract.py``): SIZE is the die of its flow settings, every
+pin of ``flow/popa_rcr_460_pins.tsv`` stands on its layer, side and box, each
+rail has six TopMetal1 taps through the north and south edges within half a
+strap pitch of one sixth, one half and five sixths of the width, Metal1 to
+TopMetal1 are obstructed over the core, and nothing is drawn on TopMetal2. It
+does not check pin directions, which ``check-views`` compares with the
+database. ``make check-abstract-faults`` writes 13 faulty abstracts with
+``tests/cases/abstract_faults.py`` (a pin on the wrong side, layer or box, a
+pin missing or added, a tap missing, moved or on TopMetal2, an obstruction on
+TopMetal2, missing or partial, a wrong outline, an unparsed line) and requires
+each, and a missing file, to fail with its own message. All 14 failed (run
+abstract-bad-460-1).
+
 - The LEF's SIZE is the die. Its pins are the database's block terminals, none
   missing on either side, with the same direction and use and the same shapes
   (layer and box of every shape, so the side too). VDD and VSS have six
