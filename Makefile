@@ -104,6 +104,9 @@ equivalence-2.0:
 # The derivative has no release to keep, so it skips both rebuilds and the comparisons with them, and
 # checks its abstract against its own pin plan.
 # SIGNOFF_ARGS_popa_rcr and SIGNOFF_ARGS_popa_rcr_460 pass options to each level's sign-off run.
+# A run with --release compares its figures with runs/signoff.csv, so a level's record is written by a
+# run of its own (--record) before its release run. The build runs once, ahead of the sign-off run and
+# the own checks, which read it as it stands.
 # The recipes call make, so make -n runs them too, sign-off included.
 SIGNOFF_ARGS ?= $(SIGNOFF_ARGS_$(DESIGN))
 ifeq ($(DESIGN),popa_rcr)
@@ -118,11 +121,11 @@ endif
 
 signoff-build: synth $(SIGNOFF_BASES) layout-eco views
 
-signoff-run: signoff-build
+signoff-run:
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG)
 
-signoff-checks: signoff-build
+signoff-checks:
 	status=0; \
 	$(MAKE) --no-print-directory check-layout NETLIST=$(VIEWS_DIR)/$(DESIGN).v || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
@@ -140,11 +143,13 @@ signoff-both:
 	mkdir -p build/popa_rcr_460
 	status=0; \
 	( $(MAKE) --no-print-directory DESIGN=popa_rcr signoff-build > build/popa_rcr-build.log 2>&1 ) & build=$$!; \
+	$(MAKE) --no-print-directory DESIGN=popa_rcr_460 signoff-build && \
 	$(MAKE) --no-print-directory DESIGN=popa_rcr_460 signoff-run || status=1; \
 	( $(MAKE) --no-print-directory DESIGN=popa_rcr_460 signoff-checks > build/popa_rcr_460/signoff-checks.log 2>&1 ) & checks=$$!; \
-	wait $$build || { status=1; tail -30 build/popa_rcr-build.log; }; \
-	$(MAKE) --no-print-directory DESIGN=popa_rcr signoff-run || status=1; \
-	$(MAKE) --no-print-directory DESIGN=popa_rcr signoff-checks || status=1; \
+	if wait $$build; then \
+	  $(MAKE) --no-print-directory DESIGN=popa_rcr signoff-run || status=1; \
+	  $(MAKE) --no-print-directory DESIGN=popa_rcr signoff-checks || status=1; \
+	else status=1; tail -30 build/popa_rcr-build.log; fi; \
 	wait $$checks || status=1; \
 	cat build/popa_rcr_460/signoff-checks.log; \
 	grep -h '^SIGNOFF ' build/signoff.log build/popa_rcr_460/signoff.log; \
