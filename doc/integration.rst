@@ -596,12 +596,17 @@ The interface notes give the acceptance of data beats and the MBIST register
 bit by bit. On its bench the derivative takes 168 cycles a tile back to back
 with a gap of 14.
 
-The derivative is not signed off. The figures below are those of its layout
-full-3: the sign-off run signoff-460-1, the own checks and netlist
-simulations on full-3's final database, and the views run views-460-1
-(``make DESIGN=popa_rcr_460 views`` on a copy of that database). They will
-be taken again from the layout that is released. On full-3 the derivative
-draws 17.068 mW on the full-load workload (signoff-460-1).
+The figures below are those of run release-7, a new clone of commit
+``2a2b0c0``, whose final layout is full-5's (final DEF sha256
+``159ad0e0...``). They come from its sign-off run, from its own checks and
+netlist simulations on that layout and on the netlist of its views, and from
+its views. The sign-off run recorded the derivative's figures and passed, with
+30 checks passed and four not applicable (frozen, rebuilt, levels and record).
+Its least slacks are +0.627 ns setup (function and MBIST modes, slow corner)
+and +0.058 ns hold (function and MBIST modes, fast corner). The first
+sign-off run of release-7, which was to write the record and sign off the
+release at once, was refused, because sign-off writes a record only in a run
+of its own. No release run against this record was made in release-7.
 
 Views of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~
@@ -641,32 +646,41 @@ named after the derivative, into ``build/popa_rcr_460/views/``.
      - Spare cells by group: 114 groups, all whole, none used
 
 ``make DESIGN=popa_rcr_460 check-views`` holds the LEF to the database and
-the Liberty views to the port budgets, as for ``popa_rcr``. On views-460-1
-the LEF's 154 pins equal the database's terminals, and every ingress, egress
-and TAP arc of the 152 signal ports closes within the period at each corner.
-The least closures are:
+the Liberty views to the port budgets, as for ``popa_rcr``. In release-7 the
+LEF's 154 pins equal the database's terminals, and every ingress, egress and
+TAP arc of the 152 signal ports closes within the period at each corner. The
+least closures, at the mean arrivals of the views, are:
 
 .. list-table::
    :header-rows: 1
 
    * - Budget
-     - Least closure, popa_rcr_460 (views-460-1)
+     - ``popa_rcr_460`` (release-7)
      - Release 2.0 (release-5)
-   * - Egress latest, slow (``out_data``)
-     - 3.628 ns
-     - 3.23 ns
-   * - Egress setup, slow (``out_ready``)
-     - 1.043 ns
-     - 3.07 ns
+   * - Egress latest, slow
+     - 3.568 ns (``out_data[17]``)
+     - 3.23 ns (``out_data[19]``)
+   * - Egress setup, slow
+     - 2.663 ns (``out_ready``)
+     - 3.07 ns (``out_ready``)
    * - Ingress setup, slow
-     - 1.816 ns
-     - 2.26 ns
+     - 2.256 ns (``in_valid``)
+     - 2.26 ns (``in_carrier[7]``)
    * - Ingress hold, fast
-     - 0.234 ns
-     - 0.173 ns
-   * - TAP output earliest, fast (``tdo``)
-     - 0.190 ns
-     - 0.257 ns
+     - 0.197 ns (``in_data[30]``)
+     - 0.173 ns (``in_carrier[1]``)
+   * - TAP input setup, slow (``tms``, ``tdi``, ``trst_n``)
+     - 47.869 ns (``tms``)
+     - 47.158 ns (``trst_n``)
+   * - TAP input hold, fast
+     - 0.219 ns (``trst_n``)
+     - 0.254 ns (``trst_n``)
+   * - TAP output latest, slow (``tdo``, ``tdo_en``)
+     - 48.784 ns (``tdo_en``)
+     - 48.676 ns (``tdo``)
+   * - TAP output earliest, fast
+     - 0.255 ns (``tdo``)
+     - 0.257 ns (``tdo_en``)
 
 The derivative has no earlier release for ``check-lef`` to compare with, so
 ``make DESIGN=popa_rcr_460 check-abstract`` holds its abstract to its own
@@ -675,8 +689,8 @@ layout configuration, every pin of its pin list
 (``flow/popa_rcr_460_pins.tsv``) must stand on the list's layer, edge and box,
 each rail must have its six TopMetal1 taps, Metal1 to TopMetal1 must be
 obstructed over the whole core, and nothing may be drawn on TopMetal2. The
-check passed on views-460-1 and failed on each of 14 faulty copies of its
-abstract (run abstract-bad-460-1).
+check passed in release-7 (154 pins, 152 of them from the pin list), and it
+failed on each of 14 faulty copies of an abstract (run abstract-bad-460-1).
 
 Outline and pins of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -687,7 +701,7 @@ and north). The pins keep ``popa_rcr``'s sides, layers, order and pitch. The
 west and east pins keep their heights, and the TAP and scan pins stand
 470.40 um further west than in ``popa_rcr``, with channel 1. Signal pins stand
 on the die edge, 0.72 um deep. The positions below are those of the abstract
-of views-460-1.
+of release-7.
 
 .. list-table::
    :header-rows: 1
@@ -744,19 +758,19 @@ macro pin, leaves the chip the rest of the specification's 2%.
      - Left to the chip at 1.25 times the power
      - Run
    * - Workload
-     - 17.068 mW
-     - 0.309% / 0.284% (0.39% worst rail, scaled to 1.25 times)
-     - 1.61%
-     - signoff-460-1
+     - 16.928 mW
+     - 0.316% / 0.252% (0.40% worst rail, scaled to 1.25 times)
+     - 1.60%
+     - release-7, sign-off
    * - Parallel MBIST of all 11 macros (test only)
-     - 134.1 mW
-     - 1.004% / 0.898% (1.255% / 1.122% at 1.25 times)
+     - 133.4 mW
+     - 1.004% / 0.897% (1.255% / 1.122% at 1.25 times)
      - 0.745% at 1.25 times, 0.996% at the run's own power
-     - ``check-ir`` on full-3
+     - release-7, ``check-ir``
 
-The block's own fill does not yet meet the kit's density rules everywhere on
-full-3: Metal2, Metal3 and Metal5 fall below 25% in one window over the logic
-region (own checks on full-3). The released layout must meet them.
+The block's own fill meets the kit's density rules. ``check-density`` passed
+every one of its 35 block rules in release-7, and it leaves TopMetal2's
+rules TM2.c and TM2.d to the chip, which owns that layer over the block.
 
 Clocks of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -765,7 +779,7 @@ Clocks of popa_rcr_460
 ``popa_rcr``. The port budgets count from the mean arrival of each clock at
 the block's registers, so the chip's tree must clock the derivative's
 neighbours at these arrivals, which the views give beside the Liberty
-(views-460-1, ideal edge at the clock pin):
+(release-7, ideal edge at the clock pin):
 
 .. list-table::
    :header-rows: 1
@@ -775,13 +789,13 @@ neighbours at these arrivals, which the views give beside the Liberty
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``, mean arrival, ``popa_rcr_460``
-     - 2.669 ns
-     - 1.692 ns
-     - 1.150 ns
+     - 2.775 ns
+     - 1.754 ns
+     - 1.186 ns
    * - ``tck``, mean arrival, ``popa_rcr_460``
-     - 0.683 ns
-     - 0.434 ns
-     - 0.296 ns
+     - 0.240 ns
+     - 0.155 ns
+     - 0.109 ns
    * - ``clk``, ``popa_rcr`` release 2.0
      - 2.665 ns
      - 1.691 ns
@@ -791,28 +805,31 @@ neighbours at these arrivals, which the views give beside the Liberty
      - 0.259 ns
      - 0.182 ns
 
-``clk`` arrives within 0.005 ns of release 2.0's at every corner. ``tck``
-arrives 0.285 ns later at the slow corner (0.175 ns typical, 0.114 ns fast),
-because the TAP stands in the slot of bank column 2, about 0.9 mm north of
-the ``tck`` pin (implementation notes, Floorplan of popa_rcr_460). Over every
-flop and SRAM clock pin the ``clk`` insertion at the slow corner is 2.298 to
-2.837 ns (skew 0.540 ns) and ``tck``'s 0.799 to 0.807 ns, within the 3.0 ns
-and 0.6 ns of the specification (``check-clock`` on full-3, with the
-constraints' driving cell on the clock ports).
+``clk`` arrives 0.110 ns later than in release 2.0 at the slow corner
+(0.063 ns typical, 0.031 ns fast). ``tck`` arrives 0.443 ns earlier than on
+full-3 (a mean of 0.683 ns at the slow corner in run views-460-1) and 0.16 ns
+earlier than in release 2.0, because the TAP now stands at the south end of
+channel 1 beside the test pins, held there by a placement region. The MBIST
+controller is held in the slot of bank column 2 (implementation notes,
+Closure of popa_rcr_460). Over every flop and SRAM clock pin the ``clk``
+insertion at the slow corner is 2.487 to 2.919 ns (skew 0.432 ns) and
+``tck``'s 0.281 to 0.331 ns (skew 0.050 ns), within the 3.0 ns and 0.6 ns of
+the specification (``check-clock`` in release-7, with the constraints' driving
+cell on the clock ports).
 
 TAP and MBIST of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The TAP, its instructions and its register layouts are ``popa_rcr``'s. IDCODE
 reads ``0x10460001``: version 1, part number ``0x0460`` and manufacturer field
-0. The netlist simulations of full-3's final netlist read it after reset and
-after an IR scan. Software tells the parts apart by all 32 bits. Version 1
-of the derivative is not release 1.0 of ``popa_rcr`` (``0x10640001``), so
-software that decodes only the version field would take the derivative for
-release 1.0. The host rule for release 1.0 parts in section TAP and MBIST
-does not apply to the derivative, whose MBIST request and run tag behave as
-in release 2.0. As for ``popa_rcr``, the chip's boundary-scan description
-lists the block's TAP with this IDCODE, behind the chip's own TAP.
+0. The netlist simulations of release-7 read it after reset and after an IR
+scan. Software tells the parts apart by all 32 bits. Version 1 of the
+derivative is not release 1.0 of ``popa_rcr`` (``0x10640001``), so software
+that decodes only the version field would take the derivative for release
+1.0. The host rule for release 1.0 parts in section TAP and MBIST does not
+apply to the derivative, whose MBIST request and run tag behave as in release
+2.0. As for ``popa_rcr``, the chip's boundary-scan description lists the
+block's TAP with this IDCODE, behind the chip's own TAP.
 
 An MBIST run tests all 11 macros in parallel with the same March test:
 
@@ -820,15 +837,15 @@ An MBIST run tests all 11 macros in parallel with the same March test:
 2. Capture the register until bit 1 (done) reads 1. The run takes about
    21,100 ``clk`` cycles, as on ``popa_rcr``, because the 2,048-word banks set
    its length (a done read 21,140 cycles after the request in the netlist
-   simulation of full-3).
+   simulation of release-7).
 3. The run passed when bits 14:2 read 0. Bits 11:2 are the fail flags of
    banks 0 to 9 and bit 14 that of the table. Bits 12 and 13 always read 0.
 4. Shift a 0 into bit 0 to end the run. The block clears its 512-word
    carrier table, and every carrier must be configured again.
 
 Each of the 11 macros made faulty alone was reported alone, and the four
-run-tag cases passed, in the netlist simulations of full-3. The parallel run
-draws 134.1 mW (section Supply of popa_rcr_460).
+run-tag cases passed, in the netlist simulations of release-7. The parallel
+run draws 133.4 mW (section Supply of popa_rcr_460).
 
 Scan of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~
@@ -841,14 +858,14 @@ flop. Their members and order follow the derivative's placement, so the
 chip's test program must generate the derivative's patterns from
 ``popa_rcr_460.v`` of the views and cannot reuse ``popa_rcr``'s. The test
 conditions (``scan_mode``, the resets, 20 MHz on both clocks and the
-``scan_en`` timing) are those of section Scan. The netlist simulation shifted
-every chain of full-3's final netlist (375 shift cycles). No pattern set is
-delivered with the block, and none was generated here.
+``scan_en`` timing) are those of section Scan. The netlist simulation of
+release-7 shifted every chain of the views' netlist (375 shift cycles). No
+pattern set is delivered with the block, and none was generated here.
 
 Spare cells and decap of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative has 114 spare groups of ``popa_rcr``'s nine cells, all whole and
-none used (views-460-1). Every row site lies within 140.9 um of a whole group,
-against 150 um (``check-spares`` on full-3). The lowest window of logic holds
-6.81% decap, against 4% (``check-decap`` on full-3).
+none used (release-7). Every row site lies within 141.2 um of a whole group,
+against 150 um (``check-spares``, release-7). The lowest window of logic holds
+7.23% decap, against 4% (``check-decap``, release-7).
