@@ -47,3 +47,20 @@ release 2.0's layout. It took 36 minutes::
 862 rules ran and left no marker (``drc_violations`` 0). The SRAMs are the
 kit's and were not checked inside, and density is judged by the own density
 check.
+
+drc-extra-460: the kit's extra DRC rules on Popa-RCR-460 1.0
+-------------------------------------------------------------
+
+``signoff/popa_rcr_460.extra_rules.toml`` holds the derivative's files and
+macros with ``extra_rules = true``. It ran on the GDS of full-5 (sha256
+``a10730ec7398a1348f33dd2eac9f17926bb6919a59c6ef516ab7ca6e3a13e9d3``), whose
+records equal release-7's GDS but for time stamps::
+
+    signoff run signoff/popa_rcr_460.extra_rules.toml --only drc -j 2 --out build/signoff/drc-extra-460
+    PASS  drc          3 of 3 items passed, 3937 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck ran 862 rules and left no marker (``drc_violations`` 0), so the fill
+bars break none of the kit's fill rules that only the extra deck checks (their
+1 um minimum width and the 0.42 um space between fill shapes).
