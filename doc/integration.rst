@@ -606,7 +606,9 @@ Its least slacks are +0.627 ns setup (function and MBIST modes, slow corner)
 and +0.058 ns hold (function and MBIST modes, fast corner). The first
 sign-off run of release-7, which was to write the record and sign off the
 release at once, was refused, because sign-off writes a record only in a run
-of its own. No release run against this record was made in release-7.
+of its own. The release run that followed in the same clone compared every
+main figure with that record and ended in SIGNOFF PASS popa_rcr_460 (31
+passed, nothing open).
 
 Views of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~
