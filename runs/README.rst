@@ -630,6 +630,22 @@ GDS, unless the layout column names ``--only``):
      - PARTIAL, all five passed: coverage 99.1% and 96.6%, mutants 29 of 30
        and 17 of 20
      - verification notes, Coverage and mutants of popa_rcr_460
+   * - release-7 (derivative, ``--record``)
+     - popa_rcr_460, release-7's layout (full-5's DEF), clone of 2a2b0c0
+     - PASS: 30 passed, record written (Popa-RCR-460 1.0)
+     - `release-7 <release-7.rst>`_
+   * - release-7 (derivative, ``--release``)
+     - popa_rcr_460, release-7's layout, with the record of ba5953a
+     - PASS: 31 passed, nothing open, record compared (Popa-RCR-460 1.0)
+     - `release-7 <release-7.rst>`_
+   * - release-7 (popa_rcr, ``--release``)
+     - popa_rcr, release-7's layout (release 2.0's DEF)
+     - running when this table was written
+     - `release-7 <release-7.rst>`_
+   * - drc-extra-460
+     - full-5's GDS, the kit's extra rules (``--only drc``)
+     - PASS: 862 rules, no marker
+     - `drc-extra-1 and drc-extra-2 <drc-extra.rst>`_
    * - lead-faults
      - popa_rcr_460 (``--only faults``)
      - PASS: 5 of 5 faults caught
