@@ -640,7 +640,7 @@ GDS, unless the layout column names ``--only``):
      - `release-7 <release-7.rst>`_
    * - release-7 (popa_rcr, ``--release``)
      - popa_rcr, release-7's layout (release 2.0's DEF)
-     - running when this table was written
+     - PASS: 31 passed, nothing open, record compared (release 2.0 kept)
      - `release-7 <release-7.rst>`_
    * - drc-extra-460
      - full-5's GDS, the kit's extra rules (``--only drc``)

@@ -131,9 +131,17 @@ run, before the pull, was stopped within a minute and its folder emptied.
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS popa_rcr_460: 31 passed; not applicable: frozen, rebuilt, levels
 
-This is the release of Popa-RCR-460 1.0. ``popa_rcr``'s release run,
-``signoff run signoff/popa_rcr.toml --release`` in the same clone, started at
-22:24 and had not ended when this record was written.
+This is the release of Popa-RCR-460 1.0. ``popa_rcr``'s release run followed
+in the same clone (``signoff run signoff/popa_rcr.toml --release``, from 22:24,
+46 minutes)::
+
+    PASS  frozen       4 of 4 items passed, 562 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=20.867 period_ns=11.764 setup_slack_ns=0.63843 hold_slack_ns=0.057641 ...
+    SIGNOFF PASS popa_rcr: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures are release-5's, so release 2.0 still signs off with the release
+bars at this commit.
 
 The kit's extra DRC rules
 -------------------------
@@ -146,5 +154,5 @@ the kit's and were not checked inside, and density is the own check's.
 CI
 --
 
-``.ci/run`` in a new clone of f510d10 with an empty HOME passed 15 of 15 in
-1,849 s, beside release-7's builds and sign-off runs.
+``.ci/run`` in a new clone with an empty HOME passed 15 of 15 at f510d10
+(1,849 s) and at cdd91e1 (1,879 s), each beside a sign-off run of release-7.
