@@ -46,6 +46,7 @@ help:
 	@echo "make ci                  the checks that run on every landing"
 	@echo "make check-release-2.0   popa_rcr's final DEF and GDS against release 2.0's"
 	@echo "make check-abstract      the derivative's abstract view against its pin plan"
+	@echo "make compare-bench-2.0   popa_rcr's bench logs against release 2.0's bench on its own sources"
 	@echo "make signoff             both levels from a clean checkout: layouts, views, sign-off and own checks"
 	@echo "make signoff DESIGN=NAME one level alone (popa_rcr or popa_rcr_460)"
 	@echo "make signoff-460         the derivative alone, as make signoff DESIGN=popa_rcr_460"
@@ -112,12 +113,12 @@ SIGNOFF_ARGS ?= $(SIGNOFF_ARGS_$(DESIGN))
 ifeq ($(DESIGN),popa_rcr)
 SIGNOFF_LOG = build/signoff.log
 SIGNOFF_BASES = base-1.1 base-2.0
-SIGNOFF_RELEASE_CHECKS = equivalence-2.0 check-lef check-release-2.0
+SIGNOFF_RELEASE_CHECKS = equivalence-2.0 check-lef check-release-2.0 compare-bench-2.0
 else
 SIGNOFF_LOG = $(DESIGN_BUILD)/signoff.log
 SIGNOFF_RELEASE_CHECKS = check-abstract
 endif
-.PHONY: signoff-build signoff-run signoff-checks signoff-level signoff-both check-release-2.0
+.PHONY: signoff-build signoff-run signoff-checks signoff-level signoff-both check-release-2.0 compare-bench-2.0 compare-bench-faults
 
 signoff-build: synth $(SIGNOFF_BASES) layout-eco views
 
@@ -160,6 +161,43 @@ signoff: signoff-level
 else
 signoff: signoff-both
 endif
+
+# popa_rcr's sign-off bench at this commit against release 2.0's bench on release 2.0's sources, each run
+# by sign-off's bench alone in a folder of its own: the 12 logs must be equal line by line but for the
+# $finish place, wall time and host figures (scripts/compare_bench_logs.py gives the reasons)
+BENCH_2_0_DIR = build/compare-bench-2.0
+BENCH_2_0_LOGS = 12
+BENCH_2_0_COMMAND = python3 scripts/compare_bench_logs.py --expect $(BENCH_2_0_LOGS) $(BENCH_2_0_DIR)/release-2.0/bench
+compare-bench-2.0:
+	@[ "$(DESIGN)" = popa_rcr ] || { echo "compare-bench-2.0: release 2.0 is popa_rcr's, not $(DESIGN)'s"; exit 1; }
+	@git cat-file -e $(RELEASE_2_0)^{commit} 2>/dev/null || \
+	  { echo "compare-bench-2.0: release 2.0 (commit $(RELEASE_2_0)) is not in this checkout's history"; exit 1; }
+	rm -rf $(BENCH_2_0_DIR) && mkdir -p $(BENCH_2_0_DIR)/source
+	git archive $(RELEASE_2_0) | tar -x -C $(BENCH_2_0_DIR)/source
+	cd $(BENCH_2_0_DIR)/source && signoff run signoff/popa_rcr.toml --only bench --out $(abspath $(BENCH_2_0_DIR))/release-2.0 \
+	  > $(abspath $(BENCH_2_0_DIR))/release-2.0.log 2>&1; grep -q '^PASS  bench ' $(abspath $(BENCH_2_0_DIR))/release-2.0.log || \
+	  { tail -20 $(abspath $(BENCH_2_0_DIR))/release-2.0.log; echo "compare-bench-2.0: release 2.0's bench did not pass"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --only bench --out $(BENCH_2_0_DIR)/main > $(BENCH_2_0_DIR)/main.log 2>&1; \
+	  grep -q '^PASS  bench ' $(BENCH_2_0_DIR)/main.log || \
+	  { tail -20 $(BENCH_2_0_DIR)/main.log; echo "compare-bench-2.0: this commit's bench did not pass"; exit 1; }
+	set -o pipefail; $(BENCH_2_0_COMMAND) $(BENCH_2_0_DIR)/main/bench 2>&1 | tee $(BENCH_2_0_DIR)/compare.log
+
+# faulty copies of this commit's logs, each of which compare-bench-2.0's comparison must reject
+compare-bench-faults:
+	test -d $(BENCH_2_0_DIR)/main/bench || { echo "compare-bench-faults: run make compare-bench-2.0 first"; exit 1; }
+	rm -rf $(BENCH_2_0_DIR)/faults
+	python3 tests/cases/bench_log_faults.py $(BENCH_2_0_DIR)/main/bench $(BENCH_2_0_DIR)/faults
+	status=0; count=0; \
+	while IFS='	' read -r fault expected; do \
+	  count=$$((count + 1)); \
+	  if $(BENCH_2_0_COMMAND) $(BENCH_2_0_DIR)/faults/$$fault > $(BENCH_2_0_DIR)/faults/$$fault.log 2>&1; then \
+	    echo "$$fault: passed, expected a miss"; status=1; \
+	  elif ! grep -qF -- "$$expected" $(BENCH_2_0_DIR)/faults/$$fault.log; then \
+	    echo "$$fault: failed without '$$expected'"; cat $(BENCH_2_0_DIR)/faults/$$fault.log; status=1; \
+	  else echo "$$fault: rejected, $$(grep -F -- "$$expected" $(BENCH_2_0_DIR)/faults/$$fault.log | head -1)"; fi; \
+	done < $(BENCH_2_0_DIR)/faults/faults.tsv; \
+	[ $$count -gt 0 ] || { echo "compare-bench-faults: no faults written"; status=1; }; \
+	echo "compare-bench-faults: $$count faults"; exit $$status
 
 # the derivative's sign-off alone
 signoff-460:
