@@ -610,6 +610,17 @@ of its own. The release run that followed in the same clone compared every
 main figure with that record and ended in SIGNOFF PASS popa_rcr_460 (31
 passed, nothing open).
 
+The release is commit ``7251f4f`` (Popa-RCR-460 1.0), whose design, flow and
+sign-off inputs are those of ``2a2b0c0``. Runs release-8 (commit ``55045d1``)
+and release-9 (commit ``7251f4f``), each ``make signoff`` of both levels from
+a new clone, rebuilt the same final DEF, ended in SIGNOFF PASS popa_rcr_460
+with the release bars (31 passed, record compared) and reproduced the figures
+below. Each timing view is written in a session with that corner's libraries
+alone, from the constraints without the ports' driving cells, so the fast view
+carries the fast clock-to-output: ``out_valid`` at the smallest slew and load
+reads 1.589 ns fast, 2.418 ns typical and 3.911 ns slow from the rising
+edge of ``clk`` (release-7's and release-8's views).
+
 Views of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -401,6 +401,24 @@ leave the scan outputs out, so scan is covered by ``sim-scan`` alone.
 ``frozen`` held the final layout to release 1.0's: the same cells in the same
 places, pins, pin order, outline, ports and TopMetal1.
 
+Since the units became parameters shared with the derivative, three own
+checks in ``popa_rcr``'s ``make signoff`` show that release 2.0 is unchanged
+at the commit signed off: ``equivalence-2.0`` proves main's synthesized
+netlist equal to release 2.0's, rebuilt from its commit; ``check-release-2.0``
+holds main's final DEF to release 2.0's checksum and its GDS to release 2.0's
+record by record, once the table macro's generate scope is taken out of the
+names; and ``compare-bench-2.0`` runs sign-off's bench alone (``--only
+bench``) on release 2.0's sources and on this commit's, each in a folder of
+its own, and requires the 12 logs to be equal line by line but for the
+bench's ``$finish`` place (its body now lies in a file shared by both tops),
+the wall time and the host figures (``scripts/compare_bench_logs.py``). The
+last was seen to reject five faulty copies of the logs, each with its own
+message (``make compare-bench-faults``: a figure moved by one, a dropped
+verdict, a missing log, an empty log, a changed ``$finish`` time; run
+bench-2.0-1). In run release-8 the first two passed and the logs were
+compared by hand in the same way (12 of 12 equal); run release-9 ran all three
+in ``make signoff``.
+
 Netlist simulations
 -------------------
 

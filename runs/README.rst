@@ -518,6 +518,17 @@ something follows the table.
      - 0
      -
      - `popa_rcr_460 closure <popa_rcr_460-layout-2.rst>`_
+   * - release-8, release-9
+     - make signoff of both levels, new clones of 55045d1 and 7251f4f
+       (final DEFs identical to full-5's and, with the table macro's name
+       written back, to release 2.0's)
+     - sign-off +0.627 (460), +0.638
+     - 0
+     - sign-off +0.058 (460), +0.058
+     - none short
+     - 0
+     - 8.1137e5 (460, as sign-off rounds it), 924,221
+     - `release-8 and release-9 <release-8.rst>`_
 
 Sign-off runs (whole runs of the sign-off command on a layout's final DEF and
 GDS, unless the layout column names ``--only``):
@@ -646,6 +657,21 @@ GDS, unless the layout column names ``--only``):
      - full-5's GDS, the kit's extra rules (``--only drc``)
      - PASS: 862 rules, no marker
      - `drc-extra-1 and drc-extra-2 <drc-extra.rst>`_
+   * - release-8 (both levels, ``--release``)
+     - release-8's layouts, ``make signoff`` in a clone of 55045d1
+     - PASS popa_rcr_460 and PASS popa_rcr: 31 passed each, nothing open,
+       record compared
+     - `release-8 and release-9 <release-8.rst>`_
+   * - bench-2.0-1
+     - release 2.0's sources and this project's at 7251f4f's content
+       (``--only bench`` each, ``make compare-bench-2.0``)
+     - PARTIAL, bench passed in both; 12 of 12 logs equal
+     - `release-8 and release-9 <release-8.rst>`_
+   * - release-9 (both levels, ``--release``)
+     - release-9's layouts, ``make signoff`` in a clone of 7251f4f
+     - PASS popa_rcr_460 and PASS popa_rcr: 31 passed each, nothing open,
+       record compared (Popa-RCR-460 1.0, release 2.0 kept)
+     - `release-8 and release-9 <release-8.rst>`_
    * - lead-faults
      - popa_rcr_460 (``--only faults``)
      - PASS: 5 of 5 faults caught
@@ -757,6 +783,17 @@ Own-check runs on the final layout, outside the sign-off command:
        ``--only drc`` on a copy of the configuration)
      - DENSITY PASS, 35 of 35 rules; drc PASS, 3 of 3
      - implementation notes, Closure of popa_rcr_460
+   * - release-8 and release-9 checks
+     - release-8, release-9 (both levels)
+     - every own check of both levels, ``check-views``, ``check-lef``,
+       ``check-abstract``, ``equivalence-2.0``, ``check-release-2.0`` and 38
+       netlist simulations (20 and 18) passed; ``compare-bench-2.0`` in
+       release-9: 12 of 12 logs equal
+     - `release-8 and release-9 <release-8.rst>`_
+   * - bench-logs-bad-1
+     - five faulty copies of bench-2.0-1's logs (``make compare-bench-faults``)
+     - the comparison failed on each with its own message
+     - `release-8 and release-9 <release-8.rst>`_
    * - release-2.0-main
      - main's popa_rcr layout with the closure's shared scripts and the fill
        setting (``make check-release-2.0``)
