@@ -19,7 +19,8 @@ the builds ran to their end. The rest ran in the same clone on those builds,
 one whole sign-off run at a time, as the steps of the recipe do. The recipe
 was then mended (commit e602b70): the build runs once for each level, and a
 level's record is written by a run of its own before its release run. The
-mended ``make signoff`` has not yet been run from a new clone.
+mended ``make signoff`` had not yet been run from a new clone when this
+record was written; runs release-8 and release-9 ran it (runs/release-8.rst).
 
 Builds
 ------
