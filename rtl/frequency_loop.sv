@@ -142,4 +142,12 @@ module frequency_loop #(
     .symbol_sin       (symbol_sin)
   );
 
+  // sampled on the free-running clock: a core reset stops loop_clk, and a
+  // request history kept on that clock would outlive the reset
+  property theta_in_four_cycles;
+    @(posedge clk) disable iff (!rst_n) $past(rotation_request, 4) |-> rotation_done;
+  endproperty
+
+  assert property (theta_in_four_cycles);
+
 endmodule

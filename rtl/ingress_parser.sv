@@ -129,8 +129,9 @@ module ingress_parser #(
       next.gap = GAP_CYCLES;
     end
 
+    // a held packet was accepted before any mbist boundary, so only the credit holds it back
     if (next.state == IDLE || next.state == DISCARD) begin
-      next.slot_open = opening;
+      next.slot_open = next.held ? credit : opening;
     end else if (last_pilot) begin
       next.slot_open = 1'b0;
     end else if (now.gap != 4'd0) begin

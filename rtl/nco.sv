@@ -119,11 +119,6 @@ module nco (
     @(posedge clk) rotation_request |-> !pending && !rotor_busy && !start;
   endproperty
 
-  property theta_in_four_cycles;
-    @(posedge clk) $past(rotation_request, 4) |-> rotation_done;
-  endproperty
-
   assert property (request_when_idle);
-  assert property (theta_in_four_cycles);
 
 endmodule
