@@ -189,13 +189,17 @@ VIEW_LIBS_typ = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEW_LIBS_fast = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach name,$(FLOW_SRAMS),$(PLATFORM_LIB)/$(name)_fast_1p32V_m55C.lib)
 
+# each level's constraints by mode, as its sign-off configuration names them
+MODE_SDC_PREFIX_popa_rcr_100mhz = popa_rcr_100mhz_
+mode_sdc = $(abspath constraints/$(MODE_SDC_PREFIX_$(DESIGN))$(1).sdc)
+
 views:
 	test -f $(FINAL_RESULTS)/6_final.odb && test -f $(FINAL_RESULTS)/6_final.gds
 	rm -rf $(VIEWS_DIR) $(VIEWS_LOG_DIR) && mkdir -p $(VIEWS_DIR)/work $(VIEWS_LOG_DIR)
 	$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_FLOW) $(LAYOUT_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	  LOG_DIR=$(VIEWS_LOG_DIR) RUN_LOG_NAME_STEM=views_$(corner) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(corner) VIEW_MAIN_CORNER=typ \
 	  VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))" VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb \
-	  VIEW_SDC=$(abspath constraints/func.sdc) || exit 1; \
+	  VIEW_SDC=$(call mode_sdc,func) || exit 1; \
 	  $(LAYOUT_FLOW) $(LAYOUT_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/views_arrival.tcl) \
 	  LOG_DIR=$(VIEWS_LOG_DIR) RUN_LOG_NAME_STEM=views_arrival_$(corner) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(corner) \
 	  VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))" VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb || exit 1;)
@@ -203,6 +207,6 @@ views:
 	$(foreach mode,$(VIEW_MODES),$(LAYOUT_FLOW) $(LAYOUT_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
 	  LOG_DIR=$(VIEWS_LOG_DIR) RUN_LOG_NAME_STEM=views_sdc_$(mode) VIEW_MODE=$(mode) VIEW_LIB_FILES="$(VIEW_LIBS_typ)" \
 	  VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_typ.spef \
-	  VIEW_SDC=$(abspath constraints/$(mode).sdc) VIEW_SDC_OUTPUT=$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc || exit 1;)
+	  VIEW_SDC=$(call mode_sdc,$(mode)) VIEW_SDC_OUTPUT=$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc || exit 1;)
 	rm -rf $(VIEWS_DIR)/work
 	ls -l $(VIEWS_DIR)

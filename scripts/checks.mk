@@ -92,6 +92,10 @@ VIEWS_BUDGETS = ingress=in_*:clk:rise:4.7 egress=out_*:clk:rise:5.3 tap_in=tms,t
 # slowest clock and data slew at the pins at which the arcs are read
 VIEWS_PORT_SLEW ?= 0.35
 
+# a clock's function-mode period from the level's limits
+limit_period = $(shell python3 -c 'import tomllib; limits = tomllib.load(open("signoff/$(DESIGN).limits.toml", "rb")); \
+  print(next(clock["period_ns"] for clock in limits["timing"]["clock"] if "$(1)" in clock["name"] and "func" in clock["modes"]))')
+
 check-views:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	rm -f $(VIEWS_CHECK_DIR)/views_ports.tsv
@@ -101,7 +105,7 @@ check-views:
 	python3 scripts/check_views.py --ports $(VIEWS_CHECK_DIR)/views_ports.tsv \
 	  $(foreach corner,$(VIEW_CORNERS),--view $(corner)=$(VIEWS_INPUT)/$(DESIGN)_$(corner).lib \
 	    --arrival $(corner)=$(VIEWS_INPUT)/$(DESIGN)_$(corner)_arrival.txt) \
-	  --period clk=11.764 --period tck=100 $(foreach budget,$(VIEWS_BUDGETS),--budget '$(budget)') \
+	  --period clk=$(call limit_period,clk) --period tck=$(call limit_period,tck) $(foreach budget,$(VIEWS_BUDGETS),--budget '$(budget)') \
 	  --setup-uncertainty 0.35 --hold-uncertainty 0.05 --load 0.030 --port-slew $(VIEWS_PORT_SLEW) \
 	  2>&1 | tee $(VIEWS_CHECK_DIR)/check_views_lib.log || status=1; \
 	exit $$status
