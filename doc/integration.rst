@@ -210,7 +210,10 @@ Views
      - Abstract: outline, every pin shape, obstructions on Metal1 to TopMetal1
    * - ``popa_rcr_slow.lib``, ``popa_rcr_typ.lib``, ``popa_rcr_fast.lib``
      - Timing models (slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V
-       -40 C with the SRAMs at -55 C), each written with one corner loaded
+       -40 C with the SRAMs at -55 C), each written with one corner loaded,
+       in function mode (``scan_mode`` and ``scan_en`` at 0). Scan shift and
+       capture are timed on the netlist with its SPEF and
+       ``popa_rcr_shift.sdc``
    * - ``popa_rcr_slow_arrival.txt``, ``popa_rcr_typ_arrival.txt``,
        ``popa_rcr_fast_arrival.txt``
      - Mean arrival (ns) of ``clk`` and ``tck`` at the block's registers,
@@ -458,20 +461,24 @@ this IDCODE. Nothing in the block changes for either.
 An MBIST run tests all 13 macros in parallel with a March test:
 
 1. Load instruction ``1000`` and shift a 1 into bit 0 of the MBIST register.
-2. Capture the register until bit 1 (done) reads 1. The run takes about
-   21,100 ``clk`` cycles.
+2. Capture the register until bit 1 (done) reads 1. In a block that is idle,
+   done is set at the 20,503rd ``clk`` edge after the ``tck`` edge that ends
+   the Update-DR of step 1, and ``in_ready`` rises again at the 21,530th
+   (each one edge later when the first ``clk`` edge comes too close to the
+   ``tck`` edge for the request synchronizer).
 3. The run passed when bits 14:2 (the fail flags of banks 0 to 11 and the
    table) read 0.
-4. Shift a 0 into bit 0 to end the run. The block clears its carrier table,
-   and every carrier must be configured again.
+4. Shift a 0 into bit 0 before the next run. This clears done. The table was
+   cleared when the run ended, so every carrier must be configured again.
 
-Traffic stops at the next tile boundary while a run is requested, and starts
-again after the table clear. A request that is lowered and raised while
-``rst_n`` is low starts a new run after the release, as long as ``clk`` runs
-while the request is low. On version 1 parts (release 1.0, IDCODE
-``0x10640001``) the host must not lower and raise the request while ``rst_n``
-is low: the run tag is one bit there, so a second request in that time reads as
-the earlier run, whose result would then be returned.
+Traffic stops at the next tile boundary when a run starts, and starts again
+after the table clear that ends it, whether or not the request is still high.
+A request that is lowered and raised while ``rst_n`` is low starts a new run
+after the release, as long as ``clk`` runs while the request is low. On
+version 1 parts (release 1.0, IDCODE ``0x10640001``) the host must not lower
+and raise the request while ``rst_n`` is low: the run tag is one bit there, so
+a second request in that time reads as the earlier run, whose result would then
+be returned.
 
 Scan
 ----
@@ -641,7 +648,9 @@ named after the derivative, into ``build/popa_rcr_460/views/``.
    * - ``popa_rcr_460_slow.lib``, ``popa_rcr_460_typ.lib``,
        ``popa_rcr_460_fast.lib``
      - Timing models at popa_rcr's three corners, each written with one
-       corner loaded
+       corner loaded, in function mode (``scan_mode`` and ``scan_en`` at 0).
+       Scan shift and capture are timed on the netlist with its SPEF and
+       ``popa_rcr_460_shift.sdc``
    * - ``popa_rcr_460_slow_arrival.txt``, ``popa_rcr_460_typ_arrival.txt``,
        ``popa_rcr_460_fast_arrival.txt``
      - Mean arrival (ns) of ``clk`` and ``tck`` at the block's registers,
@@ -847,14 +856,17 @@ block's TAP with this IDCODE, behind the chip's own TAP.
 An MBIST run tests all 11 macros in parallel with the same March test:
 
 1. Load instruction ``1000`` and shift a 1 into bit 0 of the MBIST register.
-2. Capture the register until bit 1 (done) reads 1. The run takes about
-   21,100 ``clk`` cycles, as on ``popa_rcr``, because the 2,048-word banks set
-   its length (a done read 21,140 cycles after the request in the netlist
-   simulation of release-7).
+2. Capture the register until bit 1 (done) reads 1. In a block that is idle,
+   done is set at the 20,503rd ``clk`` edge after the ``tck`` edge that ends
+   the Update-DR of step 1, as on ``popa_rcr``, because the 2,048-word banks
+   set the run's length. After the shorter clear of the 512-word table,
+   ``in_ready`` rises again at the 21,018th edge. Both counts grow by one
+   edge as on ``popa_rcr``. The netlist simulation of release-7, which polls
+   the register, read done 21,140 cycles after the request.
 3. The run passed when bits 14:2 read 0. Bits 11:2 are the fail flags of
    banks 0 to 9 and bit 14 that of the table. Bits 12 and 13 always read 0.
-4. Shift a 0 into bit 0 to end the run. The block clears its 512-word
-   carrier table, and every carrier must be configured again.
+4. Shift a 0 into bit 0 before the next run. This clears done. The table was
+   cleared when the run ended, so every carrier must be configured again.
 
 Each of the 11 macros made faulty alone was reported alone, and the four
 run-tag cases passed, in the netlist simulations of release-7. The parallel

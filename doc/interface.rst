@@ -75,7 +75,8 @@ Ports
    * - ``tck``
      - in
      -
-     - Test clock, 10 MHz
+     - Test clock, at most 10 MHz (20 MHz in scan shift). It may run slower
+       or stop at either level
    * - ``tms``, ``tdi``
      - in
      - ``tck`` rising
@@ -197,7 +198,7 @@ MBIST register:
      - Update
    * - 0
      - Request as held in the TAP
-     - Request (1 starts a run, 0 aborts or ends it)
+     - Request (1 starts a run, 0 aborts a run in progress or clears done)
    * - 1
      - Done, for the current run tag
      - ignored
@@ -305,7 +306,7 @@ macros, and like every data register it is shifted with bit 0 nearest ``tdo``.
      - Update
    * - 0
      - Request as held in the TAP
-     - Request (1 starts a run, 0 aborts or ends it)
+     - Request (1 starts a run, 0 aborts a run in progress or clears done)
    * - 1
      - Done, for the current run tag
      - ignored

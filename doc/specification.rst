@@ -222,15 +222,17 @@ Every beat offered while ``in_ready`` is high is accepted, malformed or not.
 
 A packet with a bad type and a bad carrier counts as a bad type. The beats
 without ``in_start`` that follow a discarded packet set only that packet's
-flag, not ``extra_beat``. A beat with ``in_start`` in the place of beat 83
-cuts the tile. Between packets every beat, of whatever kind, waits for the
-same credit, hold and table conditions as the first beat of a tile.
+flag, not ``extra_beat``. An MBIST run does not end a discarded packet. A beat
+with ``in_start`` in the place of beat 83 cuts the tile. Between packets every
+beat, of whatever kind, waits for the same credit, hold and table conditions as
+the first beat of a tile.
 
-The zero REs of a cut tile enter the pipeline at the pace of received beats
-and under the same gap and credit rules, so the closed tile is combined as
-if its missing REs had been received as zeros. A cutting configuration packet
-is therefore written after the closed tile's own write-back, and a repeat count
-that it sets is never overwritten by an older word.
+The zero REs of a cut tile enter the pipeline at one beat a cycle (a data beat
+every other cycle with one lane) and under the same gap and credit rules, so
+the closed tile is combined as if its missing REs had been received as zeros.
+A cutting configuration packet is therefore written after the closed tile's own
+write-back, and a repeat count that it sets is never overwritten by an older
+word.
 
 Carrier table
 -------------
@@ -508,15 +510,20 @@ odd one. ``out_start`` is high on the first beat of the tile and
 ``out_carrier`` holds the carrier on every beat. ``out_valid`` stays high until
 the beat is taken with ``out_ready``.
 
-The FIFO holds 16 words (32 beats). A word is in flight from the acceptance of
-its first beat until it is written into the FIFO. The parser accepts the first
-beat of a tile, and the first beat of a word of a last-repeat tile, only while
-the FIFO's free words exceed the words in flight. Because no word of the new
-tile is in flight before its first data beat, this reserves that word's place
-at beat 0, and the first data beat can always be accepted at the end of the
-gap. ``in_ready`` can fall before a tile's first beat and on the first beat of
+The FIFO holds 16 words (32 beats). A word leaves the FIFO when its first beat
+is taken at the egress, and its second beat then waits in the output register.
+A word is in flight from the acceptance of its first beat until it is written
+into the FIFO. The parser accepts the first beat of a tile, and the first beat
+of a word of a last-repeat tile, only while the FIFO's free words exceed the
+words in flight. Because no word of the new tile is in flight before its first
+data beat, this reserves that word's place at beat 0, and the first data beat
+can always be accepted at the end of the gap. ``in_ready`` can fall before a tile's first beat and on the first beat of
 any data word, never inside the gap. With one lane it is also low in the cycle
-after each data beat, as given in section Throughput.
+after each data beat, as given in section Throughput. Outside the gap, the
+one-lane pauses, a wait for FIFO credit, a cut, an MBIST hold, a table clear
+and a reset, ``in_ready`` is high. After a wait for credit it is high again
+three cycles after the cycle in which the egress takes the first beat of the
+word whose place it waited for.
 
 Reset, clocks and modes
 -----------------------
@@ -600,6 +607,12 @@ then:
 5. runs the March elements,
 6. lowers every ``A_BIST_EN`` with all enables low around it, sets done,
 7. clears the carrier table and lets ``in_ready`` rise.
+
+In step 1, with the parser between packets, ``in_ready`` falls at the fifth
+``clk`` edge after the ``tck`` edge that ends the Update-DR raising the
+request, so from the sixth edge no beat is accepted between packets. This
+count holds when the request synchronizer takes the request at the first
+``clk`` edge, and a first edge too close to the ``tck`` edge adds one.
 
 A macro's clock runs only at edges with an access or with ``A_BIST_EN`` high,
 and at the edge before and the edge after each change of ``A_BIST_EN``.
