@@ -265,9 +265,13 @@ Where requests meet
        write, and from the end of an MBIST run until its clear is done.
        Nothing is accepted during a clear.
    * - MBIST request and traffic
-     - The tile in progress, and every word of it, completes normally. No
-       further beat is accepted from the next tile boundary until the run and
-       the table clear are done. The FIFO keeps draining.
+     - The tile in progress, and every word of it, completes normally. A
+       packet held by a cut of that tile is then processed as a new packet, as
+       without a request (Popa-RCR specification, section Malformed input): a
+       held tile is completed with its remaining beats, a held configuration
+       packet writes the table and a held bad packet is discarded. The run
+       starts after that. No beat of a later packet is accepted until the run
+       and the table clear are done. The FIFO keeps draining.
    * - Egress backpressure
      - ``out_ready`` low at any beat: the FIFO fills, and ``in_ready`` falls
        before the next tile or on the next data word, never inside the gap.

@@ -225,7 +225,8 @@ without ``in_start`` that follow a discarded packet set only that packet's
 flag, not ``extra_beat``. An MBIST run does not end a discarded packet. A beat
 with ``in_start`` in the place of beat 83 cuts the tile. Between packets every
 beat, of whatever kind, waits for the same credit, hold and table conditions as
-the first beat of a tile.
+the first beat of a tile. A held beat was accepted before the boundary, so it
+waits for the credit alone, also under an MBIST hold.
 
 The zero REs of a cut tile enter the pipeline at one beat a cycle (a data beat
 every other cycle with one lane) and under the same gap and credit rules, so
