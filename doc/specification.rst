@@ -518,8 +518,8 @@ into the FIFO. The parser accepts the first beat of a tile, and the first beat
 of a word of a last-repeat tile, only while the FIFO's free words exceed the
 words in flight. Because no word of the new tile is in flight before its first
 data beat, this reserves that word's place at beat 0, and the first data beat
-can always be accepted at the end of the gap. ``in_ready`` can fall before a tile's first beat and on the first beat of
-any data word, never inside the gap. With one lane it is also low in the cycle
+can always be accepted at the end of the gap. ``in_ready`` can fall before a
+tile's first beat and on the first beat of any data word, never inside the gap. With one lane it is also low in the cycle
 after each data beat, as given in section Throughput. Outside the gap, the
 one-lane pauses, a wait for FIFO credit, a cut, an MBIST hold, a table clear
 and a reset, ``in_ready`` is high. After a wait for credit it is high again
