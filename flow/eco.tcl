@@ -72,6 +72,26 @@ proc weak_drivers {} {
       lappend weak [list $inst [stronger_cell $inst] $slew $net]
     }
   }
+
+  # drivers over their capacitance limit at the slow corner, from the report itself
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -scenes slow -no_line_splits
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name port]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {[lsearch -exact -index 0 $weak $inst] >= 0} {
+      continue
+    }
+    set iterm [$inst findITerm $port]
+    set slew [get_property [get_pins $name/$port] slew_max]
+    lappend weak [list $inst [stronger_cell $inst] $slew [$iterm getNet]]
+  }
   return $weak
 }
 
@@ -119,7 +139,7 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
     puts [format "eco:   %.3f %s" {*}$end]
   }
   set weak [weak_drivers]
-  puts "eco: round $eco_round, [llength $weak] drivers over an output slew of $::env(ECO_DRIVE_SLEW) ns"
+  puts "eco: round $eco_round, [llength $weak] drivers over an output slew of $::env(ECO_DRIVE_SLEW) ns or their capacitance limit"
   if {[llength $ends] == 0 && [llength $late_ends] == 0 && [llength $weak] == 0} {
     break
   }
