@@ -78,7 +78,8 @@ of which ``mbist_tag`` takes 1.5 s for 247,169 cycles.
    * - ``malformed``
      - 20 cases with an exact STATUS read each: bad type, bad carrier, cuts at
        beats 1 to 83, a cut by a configuration of the same carrier, extra
-       beats, an unconfigured carrier
+       beats, an unconfigured carrier. Then four cuts while an MBIST run is
+       requested (below)
      - 12
    * - ``backpressure``
      - ``out_ready`` low for 300 cycles from each of the 84 beats of a
@@ -95,7 +96,10 @@ of which ``mbist_tag`` takes 1.5 s for 247,169 cycles.
      - 1, 10
    * - ``resets``
      - Each reset alone and both at the 4-period minimum in traffic, a
-       transfer in the first ready cycle, IDCODE from the first edge
+       transfer in the first ready cycle, IDCODE from the first edge;
+       ``rst_n`` for 4 cycles from 4, 5, 6 and 7 cycles after beat 0 of a
+       tile was taken (while the NCO works out the tile's first rotation),
+       each followed by a tile after the table clear
      - 4, 14
    * - ``crossings``
      - Each reset kind at 20 ``clk`` offsets after a STATUS flag is set and
@@ -138,6 +142,36 @@ during a run the restarted run must report no failure although a stuck bit
 was seen before the reset. On the release 1.0 RTL ``mbist_tag`` fails in the
 cases of two, three and four falls, and only there (run tag-1).
 
+The four cuts under an MBIST request at the end of ``malformed`` stop a tile
+of carrier 50 (R = 1) at pilot beat 7, at beat 12 (twice) and at pilot beat
+4, and cut it with a tile of carrier 51 (R = 1), a tile of carrier 51, a
+configuration packet and a tile of bad type. The Update-DR that raises the
+request comes 30 and 90 cycles before the cut in the first and third cases,
+and 19 to 53 cycles after it, inside the zero fill, in the other two; the
+bench fails a case whose order came out otherwise. Each case then requires, in
+this order: the cut tile completed with zeros and its 72 beats sent; a held
+tile taken whole within 1,000 cycles (2,000 at one lane) and its output
+checked as any tile's; ``in_ready`` low 200 cycles after the held packet,
+with STATUS already holding the held packet's flags; ``in_ready`` high again
+within a run and three table clears, after a low stretch of at least a run
+and a clear; every table word zero as it rises; done with no fail flag; and
+the beats offered during the run taken from the first ready cycle, with a
+tile of carrier 52 checked as any tile. A block that keeps the packet held
+fails the case with its own message, and both resets end it, so the hang
+never reaches the watchdog. A parser that opens the slot for a held
+packet only when no MBIST hold is on fails all four cases on every level:
+``the held tile of carrier 51 stopped at beat 1, in_ready low for 1000 cycles
+after the cut`` (the tiles), ``in_ready still low 23552 cycles after the held
+packet, so no run and table clear ended`` (the configuration) and ``STATUS
+read 00000100, expected 00000101`` (the bad type).
+
+The ``rst_n`` cases at 4 to 7 cycles after beat 0 in ``resets`` are judged by
+the design's assertions, since no output beat is wrong: the NCO's
+``theta_in_four_cycles`` (``rtl/frequency_loop.sv``) must hold in the tile
+after the clear. Sampled on the loop's gated clock without a reset disable,
+the assertion fails in that tile at each of the four offsets on every level.
+Runs without assertions (the netlist simulations) do not judge these cases.
+
 At the end of every run the bench compares all 1,024 words of the table, as
 the table's model stored them, with the model's table: NCO phase, frequency,
 sequence, repeat count, repeat index and the configured bit. No output
@@ -171,6 +205,12 @@ scoreboard) and with a table clear that stops at word 511
 were never seen to fail on a bad design: the ``in_ready`` rule for pilot beats
 and second beats of words, the egress backlog bound, the immediate fall of the
 ports at ``rst_n``, and the unknown-value check.
+
+Weaknesses of the cuts under an MBIST request: a held configuration shows only
+in that it does not hold up the run, because the run's table clear erases the
+word it wrote; each case places the request at one offset from the cut, and
+no request arrives later than the zero fill, and no case cuts at a second
+beat of a data word.
 
 Testbench of popa_rcr_460
 -------------------------

@@ -1050,8 +1050,140 @@
     case_end("discarded carriers", 5'b00010);
   endtask
 
+  // A tile of carrier 50 (R = 1) stops at beat beats_sent and is cut while an MBIST run is requested.
+  // The Update-DR that raises the request comes offset cycles before the cut, or with request_first
+  // low offset tck periods before the scan's end, with the cut offered then, so that the request
+  // arrives in the zero fill. The cutting packet is a tile of carrier 51 (R = 1, kind 0), a
+  // configuration packet (kind 1) or a tile of bad type (kind 2). The cut tile is completed with zeros
+  // and sent, the held packet goes on as a new packet (a held tile with all its beats, checked as any
+  // tile), and only then the run sets done and clears the table, after which in_ready rises and a
+  // tile of carrier 52 goes through. Each wait is bounded, and a block stuck with the packet held
+  // fails the case and is reset.
+  task automatic mbist_cut_case(string name, int beats_sent, int kind, bit request_first, int offset);
+    mbist_register_t value;
+    longint start;
+    longint accepted;
+    longint cut_cycle;
+    longint update_cycle;
+    int clears;
+    bit stuck;
+    fresh_start(name);
+    push_config(50, 1);
+    push_config(51, 1);
+    source.push_random_tile(50, 0, 2'd0, beats_sent);
+    start = cycle;
+    while (!(source.queue.size() == 0 && parse_state == PARSE_TILE && tile_count == beats_sent) && cycle - start < 1000)
+      @(posedge clk);
+    clocks(20);
+    if (current_ir != IR_MBIST)
+      tap_ir(IR_MBIST);
+    mbist_clear_possible = 1'b1;
+    cut_cycle = -1;
+    update_cycle = -1;
+    fork
+      begin
+        mbist_access(1'b1, value);
+        if (value !== MBIST_IDLE)
+          fail($sformatf("%s: MBIST register %h before the request", name, value));
+      end
+      begin
+        @(update_dr_event);
+        update_cycle = cycle;
+      end
+      // in_ready is high while the tile waits for its next beat, so the cut is taken at once
+      begin
+        if (request_first) begin
+          wait (update_cycle >= 0);
+          clocks(offset);
+        end else begin
+          wait (tap_state == SHIFT_DR);
+          repeat (MBIST_LENGTH - offset) @(posedge tck);
+        end
+        accepted = beats_accepted;
+        case (kind)
+          0: source.push_random_tile(51, 0);
+          1: push_config(51, 2, frequency_units(100.0));
+          default: source.push_random_tile(51, 0, 2'd2);
+        endcase
+        wait (beats_accepted != accepted);
+        cut_cycle = cycle;
+      end
+    join
+    if (request_first ? (update_cycle >= cut_cycle) : (update_cycle <= cut_cycle))
+      fail($sformatf("%s: Update-DR in cycle %0d and cut in cycle %0d, not in the order that the case needs", name, update_cycle, cut_cycle));
+    else if (request_first)
+      note($sformatf("%s: cut %0d cycles after the Update-DR of the request", name, cut_cycle - update_cycle));
+    else
+      note($sformatf("%s: cut %0d cycles before the Update-DR of the request", name, update_cycle - cut_cycle));
+
+    // a held tile goes on with all its beats before the run
+    stuck = 1'b0;
+    start = cycle;
+    if (kind == 0) begin
+      while ((source.queue.size() > 0 || parse_state == PARSE_TILE) && cycle - start < TIME_SCALE * 1000)
+        @(posedge clk);
+      if (source.queue.size() > 0 || parse_state == PARSE_TILE) begin
+        fail($sformatf("%s: the held tile of carrier 51 stopped at beat %0d, in_ready low for %0d cycles after the cut", name,
+                       tile_count, low_stretch));
+        stuck = 1'b1;
+      end
+    end
+
+    // then the run: in_ready stays low, and STATUS already holds the flags of the held packet. Traffic
+    // is offered from here on, so that its first beat is taken as in_ready rises after the clear.
+    if (!stuck) begin
+      clocks(200);
+      if (in_ready !== 1'b0)
+        fail($sformatf("%s: in_ready high 200 cycles after the held packet, with a run requested", name));
+      status_check($sformatf("%s, during the run", name));
+      clears = mbist_clears;
+      push_config(52, 1);
+      source.push_random_tile(52, 0);
+      start = cycle;
+      while (in_ready !== 1'b1 && cycle - start < MARCH_CYCLES + 3 * CLEAR_CYCLES)
+        @(posedge clk);
+      if (in_ready !== 1'b1) begin
+        fail($sformatf("%s: in_ready still low %0d cycles after the held packet, so no run and table clear ended", name, cycle - start));
+        stuck = 1'b1;
+      end
+    end
+    if (stuck) begin
+      mbist_access(1'b1, value);
+      note($sformatf("%s: the block is stuck with the held packet (MBIST register %h), and both resets end the case", name, value));
+      source.queue.delete();
+      pulse_both_resets(4);
+      wait_ready();
+      tap_logic_reset();
+      mbist_clear_possible = 1'b0;
+      return;
+    end
+    clear_check($sformatf("%s: table as in_ready rose after the run", name));
+    clocks(2);
+    if (last_low_stretch < MARCH_CYCLES + CLEAR_CYCLES)
+      fail($sformatf("%s: in_ready was low for only %0d cycles, too few for a run and a table clear", name, last_low_stretch));
+    mbist_access(1'b1, value);
+    mbist_expect(name, value, '0);
+    drain();
+    if (mbist_clears != clears + 1)
+      fail($sformatf("%s: the bench saw %0d table clears after the run, not one", name, mbist_clears - clears));
+    mbist_clear_possible = 1'b0;
+    mbist_access(1'b0, value);
+    mbist_access(1'b0, value);
+    if (value !== MBIST_IDLE)
+      fail($sformatf("%s: MBIST register %h after the request fell", name, value));
+    case_end(name, (kind == 2) ? 5'b00101 : 5'b00100);
+  endtask
+
   task automatic test_malformed();
-    watchdog_cycles = TIME_SCALE * 120000;
+    string cut_names [4] = '{"cut at pilot beat 7 by a tile, request before the cut",
+                             "cut at beat 12 by a tile, request in the zero fill",
+                             "cut at beat 12 by a configuration, request before the cut",
+                             "cut at pilot beat 4 by a bad type, request in the zero fill"};
+    int    cut_beats [4] = '{7, 12, 12, 4};
+    int    cut_kinds [4] = '{0, 0, 1, 2};
+    bit    cut_first [4] = '{1'b1, 1'b0, 1'b1, 1'b0};
+    int    cut_offsets [4] = '{30, 1, 90, 4};
+    watchdog_cycles = TIME_SCALE * 120000 + 10 * MARCH_CYCLES;
     warm_up(3);
 
     fresh_start("bad type 2 on a tile");
@@ -1177,6 +1309,11 @@
     push_config(45, 1);
     source.push_random_tile(45, 0);
     case_end("unconfigured carrier", 5'b10000);
+
+    // cut tiles while an MBIST run is requested, from one call so that the simulator expands the
+    // task once
+    foreach (cut_names[i])
+      mbist_cut_case(cut_names[i], cut_beats[i], cut_kinds[i], cut_first[i], cut_offsets[i]);
   endtask
 
   // egress backpressure
@@ -1400,6 +1537,7 @@
   task automatic test_resets();
     int carriers [] = '{0, PAIRS, PAIRS + 1, 2 * PAIRS, 77, 320, CARRIERS - 7, CARRIERS - 1};
     int repeats [] = '{1, 2, 4, 3};
+    longint accepted;
     watchdog_cycles = TIME_SCALE * 100000;
     warm_up(4);
 
@@ -1453,6 +1591,31 @@
     idcode_from_release("both resets");
     drain();
     status_check("after both resets");
+
+    // rst_n for 4 cycles from 4 to 7 cycles after beat 0 of a tile was taken, while the NCO works out
+    // the tile's first rotation, then a tile after the table clear: the NCO's four-cycle theta
+    // assertion must hold through the reset
+    for (int offset = 4; offset <= 7; offset++) begin
+      note($sformatf("case: rst_n %0d cycles after beat 0 of a tile", offset));
+      push_config(60 + offset, 1);
+      drain();
+      wait_ready();
+      accepted = beats_accepted;
+      source.push_random_tile(60 + offset, 0);
+      wait (beats_accepted != accepted);
+      clocks(offset);
+      #2.0;
+      rst_n = 1'b0;
+      #1.0;
+      source.queue.delete();
+      #(4 * period_ns - 1.0);
+      rst_n = 1'b1;
+      wait_ready();
+      push_config(70 + offset, 1);
+      source.push_random_tile(70 + offset, 0);
+      drain();
+    end
+    status_check("after resets in the first rotation of a tile");
 
     // longer core reset from an idle block
     pulse_core_reset(40);
