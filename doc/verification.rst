@@ -55,7 +55,8 @@ degrees).
 Testbench
 ---------
 
-``tb/popa_rcr_tb.sv`` drives the ports from the specification alone,
+The bench (``tb/popa_rcr_tb_body.svh``, in the top of each level) drives the
+ports from the specification alone,
 compares every output beat, ``out_start`` and ``out_carrier`` with the model
 in order, and checks the handshakes, the gap, the tile period, the reset
 behaviour and the TAP on every cycle. The SRAM models in ``tb/models/`` carry
@@ -73,7 +74,8 @@ of which ``mbist_tag`` takes 1.5 s for 247,169 cycles.
    * - ``traffic``
      - 18 carriers (0 and 639 among them) at R = 1 to 4, the same carrier back
        to back, a configuration followed by a tile of the same carrier,
-       random gaps and ``out_ready``, carriers 640 and 1023
+       random gaps and ``out_ready``, carriers 640 and 1023, a tile of
+       zeros and a tile with zero pilots (pilot power zero)
      -
    * - ``malformed``
      - 20 cases with an exact STATUS read each: bad type, bad carrier, cuts at
@@ -92,7 +94,8 @@ of which ``mbist_tag`` takes 1.5 s for 247,169 cycles.
    * - ``frequency``
      - 100 and 250 Hz from a stored 0 at R = 1 and 4 over 16 tiles, -250 Hz,
        stored +900 and -900 Hz, every RE against the sent symbol
-       (worst 0.67 deg)
+       (worst 0.67 deg), stored frequencies at both ends of their range
+       (+32,767 and -32,768 units), which the filter saturates
      - 1, 10
    * - ``resets``
      - Each reset alone and both at the 4-period minimum in traffic, a
@@ -103,11 +106,15 @@ of which ``mbist_tag`` takes 1.5 s for 247,169 cycles.
      - 4, 14
    * - ``crossings``
      - Each reset kind at 20 ``clk`` offsets after a STATUS flag is set and
-       at 8 after an MBIST request update
+       at 8 after an MBIST request update (24, at 0 to 23 cycles, for
+       ``trst_n`` alone)
      - 14
    * - ``tap``
      - IDCODE from the first edge after ``trst_n`` at 8 phases, BYPASS for
-       every other code, IR capture, Test-Logic-Reset by ``tms``
+       every other code, IR capture, Test-Logic-Reset by ``tms``, and the
+       transitions that no other scan takes: an empty DR shift, Exit2-DR to
+       Update-DR, Update-DR to Select-DR, an IR shift through Pause-IR and
+       Update-IR to Select-DR
      - 4
    * - ``mbist``
      - A run during back-to-back tiles, the run-tag cases, ``rst_n`` 5,000
@@ -172,6 +179,17 @@ after the clear. Sampled on the loop's gated clock without a reset disable,
 the assertion fails in that tile at each of the four offsets on every level.
 Runs without assertions (the netlist simulations) do not judge these cases.
 
+At the end of every run the bench also requires every bank's model to have
+seen the same BIST accesses in the same order and the table's model those
+below its size (``MARCH_CHECK``; with the grade's split banks, every complete
+March of every half-size macro the same). A collar that changes an address
+bit still passes a clean March, so only the order shows it. With bank 3's BIST
+address bit 4 inverted in ``rtl/popa_rcr.sv``, ``popa_rcr``'s ``malformed``,
+``crossings``, ``mbist``, ``mbist_fault`` and ``mbist_tag`` fail (``BIST
+accesses of popa_rcr_tb.dut.gen_bank[3].u_bank_if.u_sram.u_macro (110365)
+differ from those of popa_rcr_tb.dut.gen_bank[0].u_bank_if.u_sram.u_macro
+(110365)`` in ``mbist``), and the other seven runs pass.
+
 At the end of every run the bench compares all 1,024 words of the table, as
 the table's model stored them, with the model's table: NCO phase, frequency,
 sequence, repeat count, repeat index and the configured bit. No output
@@ -223,8 +241,8 @@ and table words when it is built. Both tops have the same twelve runs and
 print the same FIGURE lines. ``popa_rcr``'s twelve runs are unchanged: their
 logs are identical byte for byte to those of the release 2.0 bench, and a hash
 of every stimulus pin at every ``clk`` edge matches in every run, the
-workload's 342,434 edges among them. The cases that only the derivative needs
-are switched off in ``popa_rcr``'s top for that reason.
+workload's 342,434 edges among them. Every top runs every case and check of
+the body: ``MARCH_CHECK`` and ``EXTRA_CASES`` are 1 in all three.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +353,7 @@ values against the released levels':
      - 13; 11, one model a bank
    * - March traces (``MARCH_CHECK``)
      - 25 macros over 1,024 words
-     - none; 11 over 2,048 words
+     - 13; 11, over 2,048 words
    * - Planted faults
      - by bank and bank address, which lands in the low half below 1,024
        and in the high half at the address less 1,024
@@ -383,10 +401,6 @@ The cases that only the grade has:
    * - Every complete March of every half-size macro the same, and the
        macros of one phase completing equally many
      - every run
-   * - Tiles of zeros and with zero pilots, stored frequencies at both ends
-       of their range, MBIST requests crossing in at 24 offsets, and the TAP
-       transitions that no other scan takes (``EXTRA_CASES``)
-     - ``traffic``, ``frequency``, ``crossings``, ``tap``
 
 In run 100mhz-function (``make DESIGN=popa_rcr_100mhz function``, RTL of
 commit 83cdc6f) and again in CI run ci-11 (commit 1ef2dce, the same RTL and
@@ -400,9 +414,6 @@ Equivalence and the RTL comparison).
 
 Weaknesses of the grade's bench, not failing any check:
 
-- The ``EXTRA_CASES`` cases run in the grade's top only, because the
-  released tops must keep their releases' logs. The RTL they reach is
-  ``popa_rcr``'s, so the released levels get them only through the grade.
 - The bench bounds the MBIST run by the time it waits for done (twice the
   March length) and ``in_ready``'s low stretch, not by an exact cycle count of
   each phase.
@@ -502,8 +513,7 @@ address order and still passes) is now caught: the memory models keep a
 signature of their BIST accesses in order, and the derivative's runs require
 every bank to see the same March and the table its part below 512 words. On a
 copy of the RTL with that mutant ``mbist`` fails, as it does with bit 2 of the
-table collar's address inverted. The check is off in ``popa_rcr``'s top, whose
-logs stay unchanged.
+table collar's address inverted. The check runs in all three tops.
 
 .. list-table::
    :header-rows: 1

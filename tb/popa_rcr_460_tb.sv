@@ -30,7 +30,7 @@ module popa_rcr_460_tb;
   localparam int          FRAME_BUSY_LIMIT  = 460 * 184;
   localparam int          TIME_SCALE        = 2;
   localparam bit          MARCH_CHECK       = 1'b1;
-  localparam bit          EXTRA_CASES       = 1'b0;
+  localparam bit          EXTRA_CASES       = 1'b1;
 
   // carriers past the count that only the discard case sends: the first, the end of the table's
   // own words and its 9-bit aliases of carriers 0 and 511

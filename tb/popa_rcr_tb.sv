@@ -29,8 +29,8 @@ module popa_rcr_tb;
   localparam int          FRAME_CYCLES      = 85000;
   localparam int          FRAME_BUSY_LIMIT  = 63750;
   localparam int          TIME_SCALE        = 1;
-  localparam bit          MARCH_CHECK       = 1'b0;
-  localparam bit          EXTRA_CASES       = 1'b0;
+  localparam bit          MARCH_CHECK       = 1'b1;
+  localparam bit          EXTRA_CASES       = 1'b1;
 
   // carriers past the count that only the discard case sends
   int discard_probes [];
