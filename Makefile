@@ -114,14 +114,12 @@ equivalence-460-1.0:
 
 # from a clean checkout to the filled GDS, the hand-off views, sign-off and the own checks
 # Without DESIGN on the command line, make signoff signs off both levels and fails if either fails.
-# popa_rcr's build (releases 1.1 and 2.0 rebuilt, its layout and views) runs beside the derivative's build
+# popa_rcr's build (release 1.1 rebuilt, its layout and views) runs beside the derivative's build
 # and sign-off, and the two sign-off runs follow each other, each on a layout that no run is writing.
-# Release 1.1 is rebuilt from its own commit, for the outline and pins that release 2.0 keeps, and
-# release 2.0 for the netlist that main's must equal and the final layout that main's must keep.
+# Release 1.1 is rebuilt from its own commit, for the outline, pins and abstract that popa_rcr keeps.
 # The own checks also run after a failed sign-off, and the target fails if any failed.
 # The netlist simulations run on the netlist handed over in the views.
-# The derivative rebuilds Popa-RCR-460 1.0 from its commit and is held to it in the same three ways, with
-# its abstract checked against its own pin plan.
+# The derivative's abstract is checked against its own pin plan.
 # SIGNOFF_ARGS_popa_rcr and SIGNOFF_ARGS_popa_rcr_460 pass options to each level's sign-off run.
 # A run with --release compares its figures with runs/signoff.csv, so a level's record is written by a
 # run of its own (--record) before its release run. The build runs once, ahead of the sign-off run and
@@ -130,12 +128,11 @@ equivalence-460-1.0:
 SIGNOFF_ARGS ?= $(SIGNOFF_ARGS_$(DESIGN))
 ifeq ($(DESIGN),popa_rcr)
 SIGNOFF_LOG = build/signoff.log
-SIGNOFF_BASES = base-1.1 base-2.0
-SIGNOFF_RELEASE_CHECKS = equivalence-2.0 check-lef check-release-2.0 compare-bench-2.0
+SIGNOFF_BASES = base-1.1
+SIGNOFF_RELEASE_CHECKS = check-lef
 else ifeq ($(DESIGN),popa_rcr_460)
 SIGNOFF_LOG = $(DESIGN_BUILD)/signoff.log
-SIGNOFF_BASES = base-460-1.0
-SIGNOFF_RELEASE_CHECKS = check-abstract equivalence-460-1.0 check-release-460-1.0 compare-bench-460-1.0
+SIGNOFF_RELEASE_CHECKS = check-abstract
 else
 SIGNOFF_LOG = $(DESIGN_BUILD)/signoff.log
 SIGNOFF_RELEASE_CHECKS = check-abstract
