@@ -179,6 +179,23 @@ after the clear. Sampled on the loop's gated clock without a reset disable,
 the assertion fails in that tile at each of the four offsets on every level.
 Runs without assertions (the netlist simulations) do not judge these cases.
 
+``resets`` was also run by hand in the four-state simulator from random
+two-state start states of the design (seeds 1 to 6 for ``popa_rcr``, 1 to 4
+for the derivative and the grade). ``theta_in_four_cycles`` failed in the first
+tile after power-up for two seeds of ``popa_rcr`` and two of the grade while it
+was sampled on the loop's clock, and fails for none sampled on ``clk``. Other
+failures of those runs remain and are not design faults as far as they were
+read: the bench lowers ``rst_n`` from time zero without an edge, so the
+simulator leaves registers on stopped gated clocks at their random values
+until their clock runs, although the asynchronous reset clears them in
+silicon. Assertions without a reset disable then fail at the first ``clk`` edge
+(the SRAM wrappers' select checks, the MBIST controller's, the estimator's,
+the NCO's request check, both CORDICs' and the lane's), and the collar checks
+``collar_idle_while_stopped`` fail for about 1,600 cycles after the release
+for some seeds. One seed of the grade reports a bank write at address 2,034
+from the memory model before the bench's checks are armed. These runs are not
+part of the bench, and the last two findings were not traced to their cause.
+
 At the end of every run the bench also requires every bank's model to have
 seen the same BIST accesses in the same order and the table's model those
 below its size (``MARCH_CHECK``; with the grade's split banks, every complete
@@ -238,11 +255,8 @@ the configuration's counts as constants: ``tb/popa_rcr_tb.sv`` for
 ``popa_rcr`` and ``tb/popa_rcr_460_tb.sv`` for the derivative, which
 instantiates ``popa_rcr_460`` as ``dut``. The model takes the carriers, pairs
 and table words when it is built. Both tops have the same twelve runs and
-print the same FIGURE lines. ``popa_rcr``'s twelve runs are unchanged: their
-logs are identical byte for byte to those of the release 2.0 bench, and a hash
-of every stimulus pin at every ``clk`` edge matches in every run, the
-workload's 342,434 edges among them. Every top runs every case and check of
-the body: ``MARCH_CHECK`` and ``EXTRA_CASES`` are 1 in all three.
+print the same FIGURE lines. Every top runs every case and check of the body:
+``MARCH_CHECK`` and ``EXTRA_CASES`` are 1 in all three.
 
 .. list-table::
    :header-rows: 1
@@ -407,10 +421,7 @@ commit 83cdc6f) and again in CI run ci-11 (commit 1ef2dce, the same RTL and
 bench) sign-off's bench passed all twelve runs in Verilator with
 ``bench_tile_cycles`` 98 and ``bench_pilot_gap_cycles`` 15, and the same
 twelve runs passed in the four-state simulator (``make DESIGN=popa_rcr_100mhz
-bench``, run hold-100mhz-1 at commit 10ab5bf). The released tops' logs are unchanged by the shared body:
-``make compare-bench-2.0`` and ``make DESIGN=popa_rcr_460
-compare-bench-460-1.0`` find 12 of 12 equal line by line (section
-Equivalence and the RTL comparison).
+bench``, run hold-100mhz-1 at commit 10ab5bf).
 
 Weaknesses of the grade's bench, not failing any check:
 

@@ -1,4 +1,4 @@
-place-1 to place-6: the first placed trials of popa_rcr_100mhz
+place-1 to place-7: the first placed trials of popa_rcr_100mhz
 ================================================================
 
 The speed grade's trials ran the layout flow through placement
@@ -197,3 +197,37 @@ place-5's netlist had passed the same set before the pipeline fixes.
 
 Not run on the trial: global and detailed routing, hold repair, extraction,
 the ECO, fill, the views and a whole sign-off run.
+
+place-7
+-------
+
+place-7 is the grade's placement with the parser mend and the move of the
+NCO's theta assertion (commit 09d81d7 and later; the grade's build inputs are
+those of commit 4437a10). Synthesis gives 53,616 cells and 6,853 registers
+(place-6: 53,803). The placement repeats exactly at 4 threads: two builds in
+the project's checkout gave the placed DEF sha256 ``2837d711...``.
+
+::
+
+    placeable utilization 40.26% (cells 993203 um2 over rows 2467131 um2), target 40%
+    check_floorplan: all floorplan and scan targets met
+
+Worst setup paths at placement (``make DESIGN=popa_rcr_100mhz
+report-unit-slack``, ``func``)::
+
+    ports                    -0.014 ns  from u_core.gen_split_bank[1].u_low_if.data_q$_DFF_PP0_/Q  to scan_out[6]
+    gen_lane[0]               0.356 ns  from u_core.gen_lane[0].u_lane.stage1_q[8]$_DFF_PP0_/Q  to u_core.gen_lane[0].u_lane.stage2_q[19]$_DFF_PP0_/D
+    u_loop                    0.513 ns  from u_core.u_loop.u_nco.u_rotate.step[1]$_DFFE_PP0P_/Q  to u_core.u_loop.u_nco.rotation_cos[11]$_DFFE_PP0P_/D
+
+The worst path is now a scan chain's end at its south pin (place-6: +0.417
+ns). Bank 11's reset recovery, place-6's worst at -0.229 ns, no longer
+leads: the worst path into every bank is now its read-data capture (+0.766 to
++1.471 ns), and the reset release paths into the channels, the MBIST
+controller and the table control read +2.579 ns and more. Both changes come
+from the new placement, not from the floorplan, and both paths wait for the
+reset and scan trees of the first full pass. Early sign-off on place-7's DEF: SIGNOFF PARTIAL, 4
+passed, none failed, 76,452 timed endpoints.
+
+Not run on place-7: the trial tree, the power estimate, the MBIST drop and the
+netlist simulations, whose figures above are place-6's.
+
