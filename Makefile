@@ -21,7 +21,7 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.odb.def
 CI_DIR = $(DESIGN_BUILD)/ci
 PLACED_NETLIST = $(CI_DIR)/$(DESIGN)_placed.v
 
-.PHONY: help lint model-check bench function placed-netlist placed-equivalence equivalence-2.0 equivalence-460-1.0 early ci signoff \
+.PHONY: help lint model-check bench function placed-netlist placed-equivalence equivalence-2.1 equivalence-460-1.1 early ci signoff \
   signoff-460
 
 help:
@@ -31,8 +31,8 @@ help:
 	@echo "make bench               every testbench run in the simulator"
 	@echo "make synth               synthesized netlist (build/synth, build/DESIGN/synth for another design)"
 	@echo "make equivalence         synthesized netlist proved equal to the RTL"
-	@echo "make equivalence-2.0     popa_rcr's synthesized netlist proved equal to release 2.0's"
-	@echo "make equivalence-460-1.0 the derivative's synthesized netlist proved equal to Popa-RCR-460 1.0's"
+	@echo "make equivalence-2.1     popa_rcr's synthesized netlist proved equal to release 2.1's"
+	@echo "make equivalence-460-1.1 the derivative's synthesized netlist proved equal to Popa-RCR-460 1.1's"
 	@echo "make layout-place        floorplan, grid, scan and placement"
 	@echo "make layout-check        floorplan and scan targets on the placed design"
 	@echo "make layout-place-picture picture of the placed design in the flow's folder (place.png)"
@@ -43,17 +43,19 @@ help:
 	@echo "make base-1.1            release 1.1's final layout, rebuilt from its commit"
 	@echo "make base-2.0            release 2.0's synthesized netlist and final layout, rebuilt from its commit"
 	@echo "make base-460-1.0        Popa-RCR-460 1.0's synthesized netlist and final layout, rebuilt from its commit"
+	@echo "make base-2.1            release 2.1's synthesized netlist and final layout, rebuilt from its commit"
+	@echo "make base-460-1.1        Popa-RCR-460 1.1's synthesized netlist and final layout, rebuilt from its commit"
 	@echo "make views               hand-off views in build/views"
 	@echo "make check-layout        own layout checks on the final database"
 	@echo "make check-views         hand-off views against the final database and the port budgets"
 	@echo "make check-lef           the abstract view's outline and pins against release 1.1's"
 	@echo "make sim-netlist         scan, reset and MBIST simulations of the final netlist"
 	@echo "make ci                  the checks that run on every landing"
-	@echo "make check-release-2.0   popa_rcr's final DEF and GDS against release 2.0's"
-	@echo "make check-release-460-1.0 the derivative's final DEF and GDS against Popa-RCR-460 1.0's"
+	@echo "make check-release-2.1   popa_rcr's final DEF and GDS against release 2.1's"
+	@echo "make check-release-460-1.1 the derivative's final DEF and GDS against Popa-RCR-460 1.1's"
 	@echo "make check-abstract      the derivative's abstract view against its pin plan"
-	@echo "make compare-bench-2.0   popa_rcr's bench logs against release 2.0's bench on its own sources"
-	@echo "make compare-bench-460-1.0 the derivative's bench logs against Popa-RCR-460 1.0's bench on its own sources"
+	@echo "make compare-bench-2.1   popa_rcr's bench logs against release 2.1's bench on its own sources"
+	@echo "make compare-bench-460-1.1 the derivative's bench logs against Popa-RCR-460 1.1's bench on its own sources"
 	@echo "make compare-bench-faults faulty copies of the level's bench logs, which its comparison must reject"
 	@echo "make signoff             both levels from a clean checkout: layouts, views, sign-off and own checks"
 	@echo "make signoff DESIGN=NAME one level alone (popa_rcr or popa_rcr_460)"
@@ -98,28 +100,30 @@ early: layout-place
 
 ci: lint model-check function synth layout-place layout-check placed-equivalence early
 
-# main's synthesized popa_rcr against release 2.0's, rebuilt from its commit
-RELEASE_2_0_NETLIST = $(RELEASE_2_0_DIR)/build/synth/popa_rcr.v
-equivalence-2.0:
-	@[ "$(DESIGN)" = popa_rcr ] || { echo "equivalence-2.0: release 2.0 is popa_rcr's, not $(DESIGN)'s"; exit 1; }
-	$(MAKE) --no-print-directory synth base-2.0
-	$(EQUIVALENCE_COMMAND) -r $(RELEASE_2_0_NETLIST) $(SYNTH_NETLIST) build/equivalence-2.0
+# main's synthesized popa_rcr against release 2.1's, rebuilt from its commit
+RELEASE_2_1_NETLIST = $(RELEASE_2_1_DIR)/build/synth/popa_rcr.v
+equivalence-2.1:
+	@[ "$(DESIGN)" = popa_rcr ] || { echo "equivalence-2.1: release 2.1 is popa_rcr's, not $(DESIGN)'s"; exit 1; }
+	$(MAKE) --no-print-directory synth base-2.1
+	$(EQUIVALENCE_COMMAND) -r $(RELEASE_2_1_NETLIST) $(SYNTH_NETLIST) build/equivalence-2.1
 
-# main's synthesized derivative against Popa-RCR-460 1.0's, rebuilt from its commit
-RELEASE_460_1_0_NETLIST = $(RELEASE_460_1_0_DIR)/build/popa_rcr_460/synth/popa_rcr_460.v
-equivalence-460-1.0:
-	@[ "$(DESIGN)" = popa_rcr_460 ] || { echo "equivalence-460-1.0: Popa-RCR-460 1.0 is popa_rcr_460's, not $(DESIGN)'s"; exit 1; }
-	$(MAKE) --no-print-directory synth base-460-1.0
-	$(EQUIVALENCE_COMMAND) -r $(RELEASE_460_1_0_NETLIST) $(SYNTH_NETLIST) $(DESIGN_BUILD)/equivalence-460-1.0
+# main's synthesized derivative against Popa-RCR-460 1.1's, rebuilt from its commit
+RELEASE_460_1_1_NETLIST = $(RELEASE_460_1_1_DIR)/build/popa_rcr_460/synth/popa_rcr_460.v
+equivalence-460-1.1:
+	@[ "$(DESIGN)" = popa_rcr_460 ] || { echo "equivalence-460-1.1: Popa-RCR-460 1.1 is popa_rcr_460's, not $(DESIGN)'s"; exit 1; }
+	$(MAKE) --no-print-directory synth base-460-1.1
+	$(EQUIVALENCE_COMMAND) -r $(RELEASE_460_1_1_NETLIST) $(SYNTH_NETLIST) $(DESIGN_BUILD)/equivalence-460-1.1
 
 # from a clean checkout to the filled GDS, the hand-off views, sign-off and the own checks
 # Without DESIGN on the command line, make signoff signs off both levels and fails if either fails.
-# popa_rcr's build (release 1.1 rebuilt, its layout and views) runs beside the derivative's build
+# popa_rcr's build (releases 1.1 and 2.1 rebuilt, its layout and views) runs beside the derivative's build
 # and sign-off, and the two sign-off runs follow each other, each on a layout that no run is writing.
-# Release 1.1 is rebuilt from its own commit, for the outline, pins and abstract that popa_rcr keeps.
+# Release 1.1 is rebuilt from its own commit, for the outline, pins and abstract that popa_rcr keeps, and
+# release 2.1 for the netlist that main's must equal and the final layout that main's must keep.
 # The own checks also run after a failed sign-off, and the target fails if any failed.
 # The netlist simulations run on the netlist handed over in the views.
-# The derivative's abstract is checked against its own pin plan.
+# The derivative rebuilds Popa-RCR-460 1.1 from its commit and is held to it in the same three ways, with
+# its abstract checked against its own pin plan.
 # SIGNOFF_ARGS_popa_rcr and SIGNOFF_ARGS_popa_rcr_460 pass options to each level's sign-off run.
 # A run with --release compares its figures with runs/signoff.csv, so a level's record is written by a
 # run of its own (--record) before its release run. The build runs once, ahead of the sign-off run and
@@ -128,17 +132,18 @@ equivalence-460-1.0:
 SIGNOFF_ARGS ?= $(SIGNOFF_ARGS_$(DESIGN))
 ifeq ($(DESIGN),popa_rcr)
 SIGNOFF_LOG = build/signoff.log
-SIGNOFF_BASES = base-1.1
-SIGNOFF_RELEASE_CHECKS = check-lef
+SIGNOFF_BASES = base-1.1 base-2.1
+SIGNOFF_RELEASE_CHECKS = equivalence-2.1 check-lef check-release-2.1 compare-bench-2.1
 else ifeq ($(DESIGN),popa_rcr_460)
 SIGNOFF_LOG = $(DESIGN_BUILD)/signoff.log
-SIGNOFF_RELEASE_CHECKS = check-abstract
+SIGNOFF_BASES = base-460-1.1
+SIGNOFF_RELEASE_CHECKS = check-abstract equivalence-460-1.1 check-release-460-1.1 compare-bench-460-1.1
 else
 SIGNOFF_LOG = $(DESIGN_BUILD)/signoff.log
 SIGNOFF_RELEASE_CHECKS = check-abstract
 endif
-.PHONY: signoff-build signoff-run signoff-checks signoff-level signoff-both check-release-2.0 check-release-460-1.0 \
-  compare-bench-2.0 compare-bench-460-1.0 compare-bench-faults
+.PHONY: signoff-build signoff-run signoff-checks signoff-level signoff-both check-release-2.1 check-release-460-1.1 \
+  compare-bench-2.1 compare-bench-460-1.1 compare-bench-faults
 
 signoff-build: synth $(SIGNOFF_BASES) layout-eco views
 
@@ -185,21 +190,21 @@ endif
 # a level's sign-off bench at this commit against its release's bench on the release's sources, each run
 # by sign-off's bench alone in a folder of its own: the 12 logs must be equal line by line but for the
 # $finish place, wall time and host figures (scripts/compare_bench_logs.py gives the reasons)
-BENCH_DESIGN_2.0 = popa_rcr
-BENCH_TITLE_2.0 = release 2.0
-BENCH_COMMIT_2.0 = $(RELEASE_2_0)
-BENCH_DESIGN_460-1.0 = popa_rcr_460
-BENCH_TITLE_460-1.0 = Popa-RCR-460 1.0
-BENCH_COMMIT_460-1.0 = $(RELEASE_460_1_0)
+BENCH_DESIGN_2.1 = popa_rcr
+BENCH_TITLE_2.1 = release 2.1
+BENCH_COMMIT_2.1 = $(RELEASE_2_1)
+BENCH_DESIGN_460-1.1 = popa_rcr_460
+BENCH_TITLE_460-1.1 = Popa-RCR-460 1.1
+BENCH_COMMIT_460-1.1 = $(RELEASE_460_1_1)
 BENCH_LOGS = 12
 # the release that each level's bench is held to
-BENCH_RELEASE_popa_rcr = 2.0
-BENCH_RELEASE_popa_rcr_460 = 460-1.0
+BENCH_RELEASE_popa_rcr = 2.1
+BENCH_RELEASE_popa_rcr_460 = 460-1.1
 # sign-off's cores for both bench runs, its own default when empty
 BENCH_CORES ?=
 
-compare-bench-2.0: BENCH_RELEASE = 2.0
-compare-bench-460-1.0: BENCH_RELEASE = 460-1.0
+compare-bench-2.1: BENCH_RELEASE = 2.1
+compare-bench-460-1.1: BENCH_RELEASE = 460-1.1
 compare-bench-faults: BENCH_RELEASE = $(BENCH_RELEASE_$(DESIGN))
 BENCH_COMPARE_DIR = build/compare-bench-$(BENCH_RELEASE)
 BENCH_RELEASE_DESIGN = $(BENCH_DESIGN_$(BENCH_RELEASE))
@@ -209,7 +214,7 @@ BENCH_RELEASE_OUT = $(abspath $(BENCH_COMPARE_DIR))/release-$(BENCH_RELEASE)
 BENCH_ONLY = --only bench$(if $(BENCH_CORES), -j $(BENCH_CORES))
 BENCH_COMPARE_COMMAND = python3 scripts/compare_bench_logs.py --expect $(BENCH_LOGS) $(BENCH_COMPARE_DIR)/release-$(BENCH_RELEASE)/bench
 
-compare-bench-2.0 compare-bench-460-1.0:
+compare-bench-2.1 compare-bench-460-1.1:
 	@[ "$(DESIGN)" = $(BENCH_RELEASE_DESIGN) ] || { echo "$@: $(BENCH_RELEASE_TITLE) is $(BENCH_RELEASE_DESIGN)'s, not $(DESIGN)'s"; exit 1; }
 	@git cat-file -e $(BENCH_RELEASE_COMMIT)^{commit} 2>/dev/null || \
 	  { echo "$@: $(BENCH_RELEASE_TITLE) (commit $(BENCH_RELEASE_COMMIT)) is not in this checkout's history"; exit 1; }
@@ -247,26 +252,25 @@ compare-bench-faults:
 signoff-460:
 	$(MAKE) --no-print-directory DESIGN=popa_rcr_460 signoff
 
-# main's final layout of popa_rcr against release 2.0's, rebuilt from its commit: the DEF by release 2.0's
-# checksum once the generate scope of the table macro is taken out of its names, the GDS record by record
-# with the same names, which it carries as property values
-RELEASE_2_0_SCOPE = s/u_table_if\.u_sram\.gen_1024\.u_macro/u_table_if.u_sram.u_macro/g
-check-release-2.0: base-2.0
-	@[ "$(DESIGN)" = popa_rcr ] || { echo "check-release-2.0: release 2.0 is popa_rcr's, not $(DESIGN)'s"; exit 1; }
+# main's final layouts against their releases', rebuilt from their commits: the DEF by the release's
+# checksum, the GDS record by record
+check-release-2.1: RELEASE_KEY = 2.1
+check-release-2.1: RELEASE_DESIGN = popa_rcr
+check-release-2.1: RELEASE_TITLE = release 2.1
+check-release-2.1: RELEASE_CHECKSUM = $(RELEASE_2_1_CHECKSUM)
+check-release-2.1: RELEASE_RESULTS = $(RELEASE_2_1_RESULTS)
+check-release-2.1: base-2.1
+check-release-460-1.1: RELEASE_KEY = 460-1.1
+check-release-460-1.1: RELEASE_DESIGN = popa_rcr_460
+check-release-460-1.1: RELEASE_TITLE = Popa-RCR-460 1.1
+check-release-460-1.1: RELEASE_CHECKSUM = $(RELEASE_460_1_1_CHECKSUM)
+check-release-460-1.1: RELEASE_RESULTS = $(RELEASE_460_1_1_RESULTS)
+check-release-460-1.1: base-460-1.1
+check-release-2.1 check-release-460-1.1:
+	@[ "$(DESIGN)" = $(RELEASE_DESIGN) ] || { echo "$@: $(RELEASE_TITLE) is $(RELEASE_DESIGN)'s, not $(DESIGN)'s"; exit 1; }
 	set -o pipefail; mkdir -p $(CHECK_DIR); \
-	{ sed '$(RELEASE_2_0_SCOPE)' $(FINAL_RESULTS)/6_final.def | sha256sum | \
-	    awk -v want=$$(cut -d' ' -f1 $(RELEASE_2_0_CHECKSUM)) '{ print "check-release-2.0: DEF", $$1; if ($$1 != want) { print "check-release-2.0: DEF differs from release 2.0 (" want ")"; exit 1 } }' && \
-	  python3 scripts/compare_gds.py --rename u_table_if.u_sram.gen_1024.u_macro=u_table_if.u_sram.u_macro \
-	    $(RELEASE_2_0_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds; } 2>&1 | \
-	  tee $(CHECK_DIR)/check_release_2.0.log
-
-# main's final derivative layout against Popa-RCR-460 1.0's, rebuilt from its commit: the DEF by the
-# release's checksum, the GDS record by record (the derivative's names are the release's)
-check-release-460-1.0: base-460-1.0
-	@[ "$(DESIGN)" = popa_rcr_460 ] || { echo "check-release-460-1.0: Popa-RCR-460 1.0 is popa_rcr_460's, not $(DESIGN)'s"; exit 1; }
-	set -o pipefail; mkdir -p $(CHECK_DIR); \
-	{ test -f $(FINAL_RESULTS)/6_final.def || { echo "check-release-460-1.0: no final DEF in $(FINAL_RESULTS)"; exit 1; }; \
+	{ test -f $(FINAL_RESULTS)/6_final.def || { echo "$@: no final DEF in $(FINAL_RESULTS)"; exit 1; }; \
 	  sha256sum < $(FINAL_RESULTS)/6_final.def | \
-	    awk -v want=$$(cut -d' ' -f1 $(RELEASE_460_1_0_CHECKSUM)) '{ print "check-release-460-1.0: DEF", $$1; if ($$1 != want) { print "check-release-460-1.0: DEF differs from Popa-RCR-460 1.0 (" want ")"; exit 1 } }' && \
-	  python3 scripts/compare_gds.py $(RELEASE_460_1_0_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds; } 2>&1 | \
-	  tee $(CHECK_DIR)/check_release_460_1.0.log
+	    awk -v want=$$(cut -d' ' -f1 $(RELEASE_CHECKSUM)) '{ print "$@: DEF", $$1; if ($$1 != want) { print "$@: DEF differs from $(RELEASE_TITLE) (" want ")"; exit 1 } }' && \
+	  python3 scripts/compare_gds.py $(RELEASE_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds; } 2>&1 | \
+	  tee $(CHECK_DIR)/check_release_$(RELEASE_KEY).log

@@ -630,42 +630,31 @@ leave the scan outputs out, so scan is covered by ``sim-scan`` alone.
 ``frozen`` held the final layout to release 1.0's: the same cells in the same
 places, pins, pin order, outline, ports and TopMetal1.
 
-Since the units became parameters shared with the derivative, three own
-checks in ``popa_rcr``'s ``make signoff`` show that release 2.0 is unchanged
-at the commit signed off: ``equivalence-2.0`` proves main's synthesized
-netlist equal to release 2.0's, rebuilt from its commit; ``check-release-2.0``
-holds main's final DEF to release 2.0's checksum and its GDS to release 2.0's
-record by record, once the table macro's generate scope is taken out of the
-names; and ``compare-bench-2.0`` runs sign-off's bench alone (``--only
-bench``) on release 2.0's sources and on this commit's, each in a folder of
-its own, and requires the 12 logs to be equal line by line but for the
-bench's ``$finish`` place (its body now lies in a file shared by both tops),
-the wall time and the host figures (``scripts/compare_bench_logs.py``). The
-last was seen to reject five faulty copies of the logs, each with its own
-message (``make compare-bench-faults``: a figure moved by one, a dropped
-verdict, a missing log, an empty log, a changed ``$finish`` time; run
-bench-2.0-1). In run release-8 the first two passed and the logs were
-compared by hand in the same way (12 of 12 equal); run release-9 ran all three
-in ``make signoff``.
+Three own checks in each level's ``make signoff`` hold main to its latest
+release, rebuilt from the release commit (``make base-2.1`` and ``make
+base-460-1.1``, whose final DEFs must have the recorded checksums
+``50e4a3e4...`` and ``847258da...``). ``equivalence-2.1`` proves main's
+synthesized ``popa_rcr`` netlist equal to release 2.1's; ``check-release-2.1``
+holds main's final DEF to release 2.1's checksum and its GDS to release 2.1's
+record by record; and ``compare-bench-2.1`` runs sign-off's bench alone
+(``--only bench``) on release 2.1's sources and on this commit's, each in a
+folder of its own, and requires the 12 logs to be equal line by line but for
+the bench's ``$finish`` place, the wall time and the host figures
+(``scripts/compare_bench_logs.py``). Both
+benches run in the release's own configuration, with every case and check of
+the body. ``equivalence-460-1.1``, ``check-release-460-1.1`` and
+``compare-bench-460-1.1`` hold the derivative to Popa-RCR-460 1.1 in the same
+way. The comparison of logs was seen to reject five faulty copies of the logs,
+each with its own message (``make compare-bench-faults``: a figure moved by
+one, a dropped verdict, a missing log, an empty log, a changed ``$finish``
+time; runs bench-2.0-1 and hold-2.1-1). The DEF and GDS comparison, then
+``check-release-460-1.0`` at commit fc4da2d, failed on a DEF and on a GDS with
+one coordinate changed and on a missing DEF.
 
-The derivative's ``make signoff`` holds it to Popa-RCR-460 1.0 in the same
-three ways, against the release rebuilt from its commit (``make
-base-460-1.0``, whose final DEF must have the release's checksum
-``159ad0e0...``). ``equivalence-460-1.0`` proves the synthesized netlists
-equal, ``check-release-460-1.0`` holds the final DEF to the checksum and the
-GDS to the release's record by record, with no rename because the
-derivative's names have not changed, and ``compare-bench-460-1.0`` compares
-the 12 logs of the two benches as above. The rebuild's final DEF had the
-release's checksum. With these rules at commit fc4da2d, the derivative's
-synthesized netlist was proved equivalent to the release's (it was also equal
-byte for byte), its bench logs equalled the release's in 12 of 12, and
-``make DESIGN=popa_rcr_460 compare-bench-faults`` saw the comparison reject
-the five faulty copies. ``check-release-460-1.0`` passed on the release's
-routed database taken through this commit's final report, GDS and fill
-(16,601,228 records equal but for time stamps), and failed on a DEF and on a
-GDS with one coordinate changed and on a missing DEF. A faulty netlist with
-one NAND input tied high was found not equivalent. ``check-release-460-1.0``
-has not run on a final layout built from this commit's own netlist.
+Releases 2.0 and Popa-RCR-460 1.0 were held in the same three ways until the
+parser mend, which changes both netlists, layouts and bench logs. ``make
+base-2.0`` and ``make DESIGN=popa_rcr_460 base-460-1.0`` still rebuild them
+to their checksums, and no check compares main with them.
 
 Netlist simulations
 -------------------

@@ -30,7 +30,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 # the copied netlist is never made again within one call, or every stage would run anew
 LAYOUT_KEEP_NETLIST = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: base-1.0 base-1.1 base-2.0 base-460-1.0 layout-synth layout-floorplan layout-global-place layout-place layout-cts layout-route layout-final \
+.PHONY: base-1.0 base-1.1 base-2.0 base-460-1.0 base-2.1 base-460-1.1 layout-synth layout-floorplan layout-global-place layout-place layout-cts layout-route layout-final \
   layout-eco layout-fill layout-picture layout-place-picture layout-final-check layout-check layout-clean views
 
 # release 1.0, rebuilt from its own commit, is the start of the metal-only change of release 1.1
@@ -67,8 +67,7 @@ base-1.1:
 	  touch $(REVISION_DIR)/.built; } || { tail -30 $(REVISION_DIR)/build.log; exit 1; }
 	cd $(REVISION_RESULTS) && sha256sum -c $(abspath $(REVISION_CHECKSUM))
 
-# release 2.0, rebuilt from its own commit. At this commit popa_rcr's flow inputs are release 2.0's, and
-# its synthesized netlist is proved equal to this one's.
+# release 2.0, rebuilt from its own commit
 RELEASE_2_0 = a8a9963276a901ddab9e25b900dc1d702770f9bb
 RELEASE_2_0_DIR = $(abspath build/base-2.0)
 RELEASE_2_0_RESULTS = $(RELEASE_2_0_DIR)/build/flow_b/results/ihp-sg13g2/popa_rcr/base
@@ -83,8 +82,7 @@ base-2.0:
 	  touch $(RELEASE_2_0_DIR)/.built; } || { tail -30 $(RELEASE_2_0_DIR)/build.log; exit 1; }
 	cd $(RELEASE_2_0_RESULTS) && sha256sum -c $(abspath $(RELEASE_2_0_CHECKSUM))
 
-# Popa-RCR-460 1.0, rebuilt from its own commit. At this commit the derivative's flow inputs are that
-# release's, and its synthesized netlist is proved equal to this one's.
+# Popa-RCR-460 1.0, rebuilt from its own commit
 RELEASE_460_1_0 = 7251f4f8c7f9efb61c6aacd85ffb5cf5d779020b
 RELEASE_460_1_0_DIR = $(abspath build/base-460-1.0)
 RELEASE_460_1_0_RESULTS = $(RELEASE_460_1_0_DIR)/build/popa_rcr_460/flow/results/ihp-sg13g2/popa_rcr_460/base
@@ -98,6 +96,38 @@ base-460-1.0:
 	[ -f $(RELEASE_460_1_0_DIR)/.built ] || { $(MAKE) --no-print-directory -C $(RELEASE_460_1_0_DIR) DESIGN=popa_rcr_460 synth layout-eco \
 	  > $(RELEASE_460_1_0_DIR)/build.log 2>&1 && touch $(RELEASE_460_1_0_DIR)/.built; } || { tail -30 $(RELEASE_460_1_0_DIR)/build.log; exit 1; }
 	cd $(RELEASE_460_1_0_RESULTS) && sha256sum -c $(abspath $(RELEASE_460_1_0_CHECKSUM))
+
+# release 2.1, rebuilt from its own commit. At this commit popa_rcr's flow inputs are release 2.1's, and
+# its synthesized netlist is proved equal to this one's.
+RELEASE_2_1 = 4437a107438dd82c8476313977534ac8756e57ec
+RELEASE_2_1_DIR = $(abspath build/base-2.1)
+RELEASE_2_1_RESULTS = $(RELEASE_2_1_DIR)/build/flow_b/results/ihp-sg13g2/popa_rcr/base
+RELEASE_2_1_CHECKSUM = runs/base-2.1.sha256
+base-2.1:
+	@git cat-file -e $(RELEASE_2_1)^{commit} 2>/dev/null || \
+	  { echo "base-2.1: release 2.1 (commit $(RELEASE_2_1)) is not in this checkout's history"; exit 1; }
+	if [ "$$(cat $(RELEASE_2_1_DIR)/.exported 2>/dev/null)" != "$(RELEASE_2_1)" ]; then \
+	  rm -rf $(RELEASE_2_1_DIR) && mkdir -p $(RELEASE_2_1_DIR) && git archive $(RELEASE_2_1) | tar -x -C $(RELEASE_2_1_DIR) && \
+	  echo $(RELEASE_2_1) > $(RELEASE_2_1_DIR)/.exported; fi
+	[ -f $(RELEASE_2_1_DIR)/.built ] || { $(MAKE) --no-print-directory -C $(RELEASE_2_1_DIR) synth layout-eco > $(RELEASE_2_1_DIR)/build.log 2>&1 && \
+	  touch $(RELEASE_2_1_DIR)/.built; } || { tail -30 $(RELEASE_2_1_DIR)/build.log; exit 1; }
+	cd $(RELEASE_2_1_RESULTS) && sha256sum -c $(abspath $(RELEASE_2_1_CHECKSUM))
+
+# Popa-RCR-460 1.1, rebuilt from its own commit. At this commit the derivative's flow inputs are that
+# release's, and its synthesized netlist is proved equal to this one's.
+RELEASE_460_1_1 = 4437a107438dd82c8476313977534ac8756e57ec
+RELEASE_460_1_1_DIR = $(abspath build/base-460-1.1)
+RELEASE_460_1_1_RESULTS = $(RELEASE_460_1_1_DIR)/build/popa_rcr_460/flow/results/ihp-sg13g2/popa_rcr_460/base
+RELEASE_460_1_1_CHECKSUM = runs/base-460-1.1.sha256
+base-460-1.1:
+	@git cat-file -e $(RELEASE_460_1_1)^{commit} 2>/dev/null || \
+	  { echo "base-460-1.1: Popa-RCR-460 1.1 (commit $(RELEASE_460_1_1)) is not in this checkout's history"; exit 1; }
+	if [ "$$(cat $(RELEASE_460_1_1_DIR)/.exported 2>/dev/null)" != "$(RELEASE_460_1_1)" ]; then \
+	  rm -rf $(RELEASE_460_1_1_DIR) && mkdir -p $(RELEASE_460_1_1_DIR) && git archive $(RELEASE_460_1_1) | tar -x -C $(RELEASE_460_1_1_DIR) && \
+	  echo $(RELEASE_460_1_1) > $(RELEASE_460_1_1_DIR)/.exported; fi
+	[ -f $(RELEASE_460_1_1_DIR)/.built ] || { $(MAKE) --no-print-directory -C $(RELEASE_460_1_1_DIR) DESIGN=popa_rcr_460 synth layout-eco \
+	  > $(RELEASE_460_1_1_DIR)/build.log 2>&1 && touch $(RELEASE_460_1_1_DIR)/.built; } || { tail -30 $(RELEASE_460_1_1_DIR)/build.log; exit 1; }
+	cd $(RELEASE_460_1_1_RESULTS) && sha256sum -c $(abspath $(RELEASE_460_1_1_CHECKSUM))
 
 # the layout that is handed over, from which the views and the own checks are made
 FINAL_RESULTS = $(FLOW_RESULTS)
