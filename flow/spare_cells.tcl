@@ -88,6 +88,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A group planned inside a placement region may be legalized out of it and spread along a row
+# outside, which left the region's corner out of reach (460-full-7). Such a group stays, and two more
+# stand just outside the region's west and east sides at its height.
+set regions [expr {[info exists ::env(PLACEMENT_REGIONS)] ? $::env(PLACEMENT_REGIONS) : {}}]
+set side_points {}
+foreach point $points {
+  lassign $point x y
+  foreach {name pattern x0 y0 x1 y1} $regions {
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      foreach side [list [list [expr {$x0 - $group_width - 2.0}] $y] [list [expr {$x1 + 2.0}] $y]] {
+        if {$side ni $side_points} {
+          lappend side_points $side
+        }
+      }
+      puts [format "spare_cells: a group planned at (%.1f, %.1f) um in region %s gains two beside the region" $x $y $name]
+    }
+  }
+}
+lappend points {*}$side_points
+
 # each group: the gates, a flop and a buffer, every input tied
 set group 0
 set fixed {}
