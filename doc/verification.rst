@@ -633,7 +633,7 @@ places, pins, pin order, outline, ports and TopMetal1.
 Three own checks in each level's ``make signoff`` hold main to its latest
 release, rebuilt from the release commit (``make base-2.1`` and ``make
 base-460-1.1``, whose final DEFs must have the recorded checksums
-``50e4a3e4...`` and ``847258da...``). ``equivalence-2.1`` proves main's
+``50e4a3e4...`` and ``cb4435e8...``). ``equivalence-2.1`` proves main's
 synthesized ``popa_rcr`` netlist equal to release 2.1's; ``check-release-2.1``
 holds main's final DEF to release 2.1's checksum and its GDS to release 2.1's
 record by record; and ``compare-bench-2.1`` runs sign-off's bench alone

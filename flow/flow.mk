@@ -115,7 +115,7 @@ base-2.1:
 
 # Popa-RCR-460 1.1, rebuilt from its own commit. At this commit the derivative's flow inputs are that
 # release's, and its synthesized netlist is proved equal to this one's.
-RELEASE_460_1_1 = 4437a107438dd82c8476313977534ac8756e57ec
+RELEASE_460_1_1 = e93b2a79b705776681877e523ac60fabde3c8b67
 RELEASE_460_1_1_DIR = $(abspath build/base-460-1.1)
 RELEASE_460_1_1_RESULTS = $(RELEASE_460_1_1_DIR)/build/popa_rcr_460/flow/results/ihp-sg13g2/popa_rcr_460/base
 RELEASE_460_1_1_CHECKSUM = runs/base-460-1.1.sha256

@@ -548,6 +548,64 @@ something follows the table.
      -
      - 994,674
      - `popa_rcr_100mhz trials <popa_rcr_100mhz-place.rst>`_
+   * - 100mhz place-7
+     - popa_rcr_100mhz, placement with the parser mend (53,616 cells; build
+       inputs of commit 4437a10)
+     - -0.014 (func, a scan output)
+     - -0.01
+     - no tree
+     - not run
+     -
+     - 993,203
+     - `popa_rcr_100mhz trials <popa_rcr_100mhz-place.rst>`_
+   * - full-12
+     - popa_rcr, ECO, GDS (parser mend, commit 09d81d7)
+     - quick sign-off +0.456
+     - 0
+     - quick sign-off +0.063
+     - none short (17,033 tracks over)
+     - 0
+     -
+     - `release-10 <release-10.rst>`_
+   * - 460-full-6
+     - popa_rcr_460, ECO, GDS (parser mend, commit 09d81d7; not kept)
+     - quick sign-off +0.283
+     - 0
+     - quick sign-off +0.055
+     - none short (5,290 tracks over)
+     - 0
+     -
+     - `release-10 <release-10.rst>`_
+   * - 460-full-7
+     - popa_rcr_460, 460-full-6 with the ECO's capacitance repair (commit
+       56a3110)
+     - quick sign-off +0.283
+     - 0
+     - quick sign-off +0.055
+     - none short (5,290 tracks over)
+     - 0
+     -
+     - `release-10 <release-10.rst>`_
+   * - 460-full-8
+     - popa_rcr_460, spare groups moved out of the placement regions (not
+       kept)
+     - not timed
+     - 
+     - 
+     - none short
+     - 
+     -
+     - `release-10 <release-10.rst>`_
+   * - 460-full-9
+     - popa_rcr_460, spare groups beside the placement regions (commit
+       e93b2a7)
+     - quick sign-off +0.237
+     - 0
+     - quick sign-off +0.067
+     - none short (5,290 tracks over)
+     - 0
+     -
+     - `release-10 <release-10.rst>`_
 
 Sign-off runs (whole runs of the sign-off command on a layout's final DEF and
 GDS, unless the layout column names ``--only``):

@@ -1,19 +1,19 @@
 name,figure,value
 popa_rcr,bench_pilot_gap_cycles,14
 popa_rcr,bench_tile_cycles,97
-popa_rcr,cell_area_um2,924221
+popa_rcr,cell_area_um2,921848
 popa_rcr,core_area_um2,8.09664e+06
 popa_rcr,die_area_um2,8.36508e+06
 popa_rcr,excepted_endpoints,11040
 popa_rcr,exceptions,20
-popa_rcr,hold_slack_ns,0.057641
+popa_rcr,hold_slack_ns,0.062654
 popa_rcr,max_delays_ns,198.528
 popa_rcr,period_ns,11.764
-popa_rcr,power_mw,20.8669
-popa_rcr,setup_slack_ns,0.638425
-popa_rcr,synth_cells,49368
-popa_rcr,timed_endpoints,59596
-popa_rcr,wire_length_um,4.72201e+06
+popa_rcr,power_mw,20.5709
+popa_rcr,setup_slack_ns,0.455741
+popa_rcr,synth_cells,49327
+popa_rcr,timed_endpoints,59584
+popa_rcr,wire_length_um,4.65665e+06
 popa_rcr_460,bench_pilot_gap_cycles,14
 popa_rcr_460,bench_tile_cycles,168
 popa_rcr_460,cell_area_um2,811369
