@@ -438,6 +438,34 @@ Weaknesses of the grade's bench, not failing any check:
 Coverage and mutants
 --------------------
 
+On the release 2.1 RTL, with every case and check of the body on, sign-off's
+``--record`` run of release-10 measured 100% of lines (1,146) and of branches
+(467), and caught 28 of 30 mutants over all modules (two proved equivalent,
+one set aside) and 18 of 20 in control logic (one proved equivalent, one set
+aside). The draw changes with the RTL's text, so it differs from release
+2.0's below. Its four survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no output changes, or what is missing
+   * - 10: ``u_parser.index`` never reset
+     - ``index`` is read only in a tile and is loaded with the packet's first
+       beat, so its reset value is never read (from the RTL, not proved)
+   * - 22: ``address_q`` of bank 0's interface never reset
+     - as release 2.0's survivor below
+   * - 92: ``~write_q`` stuck at 1 in bank 10's ``read_issued``
+     - the capture gate also opens on MBIST writes and loads the macro's
+       output, which no comparison reads in a write; only power changes
+   * - 103: the estimator's ``quantity_valid`` inverted as the enable of
+       ``exponent``
+     - ``exponent`` then follows ``top_bit`` of the stored quantity in every
+       cycle but the designed one, so it differs only in the cycle after a
+       new quantity is stored (from the RTL, not proved). Whether any reader
+       samples it in that cycle was not traced, and no better test was
+       written
+
 On the release 2.0 RTL, sign-off run function-1 (``make function``: lock,
 design, bench, coverage and mutants) measured 99.1% of lines and 96.5% of
 branches, and caught 29 of 30 mutants over all modules (three proved
