@@ -271,8 +271,11 @@ clock trunk were full once the tree was built, and 30 windows there held 2.4%
 Spare-cell groups (two-input NAND and NOR, two inverters, a two-input
 multiplexer, a flop and a buffer, with their inputs tied) are placed on a grid
 laid out for a reach of 135 um, so that every row site lies within 150 um of
-a whole group with a margin for the legalizer. They are outside the scan
-chains. The spare-cell map is a hand-off view.
+a whole group with a margin for the legalizer. A grid point inside a
+placement region keeps its group and gains two more just outside the region's
+west and east sides at its height, because a full region pushes its own group
+out to the next row and spreads it there. They are outside the scan chains.
+The spare-cell map is a hand-off view.
 
 Release 1.1 is a metal-only revision of release 1.0's final database. Its
 scripts (the pin moves, the rerouting below TopMetal1 and the fill drawn again
