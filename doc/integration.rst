@@ -5,70 +5,149 @@ Popa-RCR is delivered as a hard macro for the baseband ASIC. It is dropped in
 as delivered: its views are written from the final, filled database and no
 step below asks the chip team to synthesize, place or route anything inside
 it. Figures name the run that measured them (see runs/), and the views come
-from ``make views`` of the same run. These notes describe ``popa_rcr``. The
-one-lane derivative ``popa_rcr_460`` is a second block, and section Derivative
-popa_rcr_460 gives what differs for it.
+from ``make views`` of the same run. These notes describe ``popa_rcr``, whose
+current release is 2.1. The one-lane derivative ``popa_rcr_460`` is a second
+block, and section Derivative popa_rcr_460 gives what differs for it.
 
 Revisions
 ---------
 
-Release 2.0 is a new layout of changed RTL, a new mask set. It draws
-20.867 mW on the full-load workload against release 1.1's 26.075 mW, and
-keeps release 1.1's outline, signal pins, supply pins, port budgets and
-function, cycle for cycle, so the chip drops it in where release 1.1 stood
-without a change of its own. The RTL gates the registers that release 1.1
-clocked in every cycle but loaded in few (the implementation notes' power
-plan): the read-data capture of every memory interface, the accumulator's
-read pipeline, the MBIST collar registers, the channels' read-data return and
-the parser's held beat and carrier, behind 35 new clock gates.
+Release 2.1 is the current release. It is a new layout of release 2.0's RTL
+with one mend of the ingress parser, on a new mask set: a packet held by a cut
+is taken on the FIFO credit alone, also while an MBIST run is requested. The
+layout was made anew from release 2.0's floorplan, pins and flow settings.
+Release 2.1 keeps release 2.0's outline, signal pins, supply pins and port
+budgets, and in every other case its function is release 2.0's, cycle for
+cycle, so the chip drops it in where release 2.0 stood. The figures of these
+notes for release 2.1 are those of run release-10, ``make signoff`` in a new
+clone of the release commit ``4437a10``. Its sign-off run wrote the level's
+record (``--record``) and passed (``SIGNOFF PASS popa_rcr: 30 passed; not
+applicable: rebuilt, levels, faults, record``). In shift mode its least slacks
+are +19.213 ns setup and +0.071 ns hold. The own checks that followed (clock,
+decap, spares, supply, supply pins, MBIST drop, density, views and LEF) and
+all 20 netlist simulations passed. The command as a whole ended with exit
+status 2 because of the derivative (section Revisions of popa_rcr_460).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.1
-     - Release 2.0
+     - Release 2.0 (release-5)
+     - Release 2.1 (release-10)
    * - IDCODE
-     - ``0x20640001`` (version 2)
      - ``0x30640001`` (version 3)
+     - ``0x30640001`` (version 3), unchanged
+   * - Tile cut by a new packet while an MBIST run is requested
+     - Traffic and the run stop until the request is lowered or ``rst_n`` is
+       asserted
+     - The held packet is processed, and the run starts after it
    * - Power, full-load workload, typical corner
-     - 26.075 mW (run power-1)
-     - 20.867 mW (release-5)
+     - 20.867 mW
+     - 20.571 mW
+   * - Least slack, setup (slow) and hold (fast), function and MBIST modes
+     - +0.638 ns, +0.058 ns
+     - +0.456 ns, +0.063 ns
    * - LEF
      - 
      - Size, class and every pin's direction, use and shapes equal to release
-       1.1's (``check-lef``, release-5). Antenna figures and obstructions follow
-       the new layout.
+       1.1's, as release 2.0's are (``check-lef``, release-10). Antenna
+       figures and obstructions follow the new layout.
    * - Supply pins
      - 
-     - The same six TopMetal1 pins per rail (``check-supply-pins``, release-5)
+     - The same six TopMetal1 pins per rail (``check-supply-pins``,
+       release-10)
    * - Liberty views
      - 
-     - The same pins and arcs; the values move with the new placement (table
+     - The same pins and arcs; the values move with the new layout (table
        below)
    * - Netlist and GDS
      - 
      - New; scan patterns must be generated again
    * - Scan chains
-     - 16 chains of 340 or 341 flops on ``clk``, chain 16 of 62 on ``tck``
-     - 16 chains of 340 or 341 flops on ``clk`` (5,451 flops, new members and order), chain 16 of 62 on ``tck``
+     - 16 chains of 340 or 341 flops on ``clk`` (5,451 flops), chain 16 of
+       62 on ``tck``
+     - 16 chains of 340 or 341 flops on ``clk`` (5,451 flops, members and
+       order from the new placement), chain 16 of 62 on ``tck``
    * - Spare cells
-     - 103 groups (102 whole)
+     - 116 groups, all whole, none used
      - 116 groups, all whole, none used (new map)
 
-Software tells the revisions apart by IDCODE alone: version 1 (``0x10640001``)
-is release 1.0, version 2 (``0x20640001``) release 1.1 and version 3
-(``0x30640001``) release 2.0, each with part number ``0x0640`` and
-manufacturer field 0. Releases 1.1 and 2.0 behave alike at every port, so
-the host rule for release 1.0 parts below is the only difference that
-software must know.
+Releases 2.0 and 2.1 both read IDCODE ``0x30640001``, and no register of the
+block tells them apart. On a release 2.0 part, a tile cut by a new packet
+while an MBIST run is requested stops traffic and the run until the request
+is lowered or ``rst_n`` is asserted. A host that may meet a version-3 part must
+therefore raise the MBIST request only while its source is stopped between
+packets, and keep the source stopped until done reads 1. A host that cannot
+stop its source must lower the request when done has not read 1 within 25,000
+``clk`` cycles (294 us at 85 MHz) of the Update-DR that raised it, and raise
+it again with the source stopped. An idle block sets done at the 20,503rd
+edge (section TAP and MBIST), and the margin covers the tile in progress and a
+held packet. Egress backpressure delays the start of a run for as long as it
+lasts, so the bound holds with ``out_ready`` high. Releases 1.0 and 1.1 open
+the parser's slot for a held packet as release 2.0 does, and their MBIST
+controller is release 2.0's, so the rule applies to their parts as well (read
+from their RTL, not simulated).
 
-The Liberty views of release 2.0 have the same pins and arcs as release
-1.1's, and their values move with the new placement
-(``scripts/compare_liberty.py`` on the two views of each corner, the value at
-the smallest slew and load). The port budgets still close on every arc at
-every corner (``check-views``, release-5); the closures at the slow corner are
-given beside them.
+Software tells the other revisions apart by IDCODE: version 1
+(``0x10640001``) is release 1.0, version 2 (``0x20640001``) release 1.1 and
+version 3 (``0x30640001``) release 2.0 or 2.1, each with part number
+``0x0640`` and manufacturer field 0. Releases 1.1 and 2.0 behave alike at
+every port, and release 2.1 differs from them only in the cut under an MBIST
+request, so the host rule above and the one for release 1.0 parts in section
+TAP and MBIST are all that software must know.
+
+The Liberty views of release 2.1 have the same pins and arcs as release 1.1's
+(``scripts/compare_liberty.py``, 603 arcs at each corner, none in one view
+only), and so as release 2.0's. Release 2.0's views were not rebuilt in
+release-10, so the change of each arc from release 2.0 was not measured. The
+port budgets close on every arc at every corner (``check-views``,
+release-10), with these least closures at the mean arrivals of each release's
+views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Release 2.1 (release-10)
+     - Release 2.0 (release-5)
+   * - Egress latest, slow
+     - 4.162 ns (``out_data[4]``)
+     - 3.23 ns (``out_data[19]``)
+   * - Egress setup, slow
+     - 2.356 ns (``out_ready``)
+     - 3.07 ns (``out_ready``)
+   * - Ingress setup, slow
+     - 1.759 ns (``in_carrier[9]``)
+     - 2.26 ns (``in_carrier[7]``)
+   * - Ingress hold, fast
+     - 0.137 ns (``in_data[23]``)
+     - 0.173 ns (``in_carrier[1]``)
+   * - TAP input setup, slow (``tms``, ``tdi``, ``trst_n``)
+     - 47.536 ns (``trst_n``)
+     - 47.158 ns (``trst_n``)
+   * - TAP input hold, fast
+     - 0.138 ns (``trst_n``)
+     - 0.254 ns (``trst_n``)
+   * - TAP output latest, slow (``tdo``, ``tdo_en``)
+     - 49.044 ns (``tdo``)
+     - 48.676 ns (``tdo``)
+   * - TAP output earliest, fast
+     - 0.186 ns (``tdo_en``)
+     - 0.257 ns (``tdo_en``)
+
+Release 2.0 is a new layout of changed RTL, a new mask set, and drew 20.867 mW
+on the full-load workload (release-5) against release 1.1's 26.075 mW (run
+power-1). It keeps release 1.1's outline, signal pins, supply pins, port
+budgets and function, cycle for cycle. Its RTL gates the registers that
+release 1.1 clocked in every cycle but loaded in few (the implementation
+notes' power plan): the read-data capture of every memory interface, the
+accumulator's read pipeline, the MBIST collar registers, the channels'
+read-data return and the parser's held beat and carrier, behind 35 new clock
+gates. Its netlist has two more flops than release 1.1's (5,451 on the ``clk``
+chains against 5,449), and its spare map has 116 groups against release 1.1's
+103 (102 whole). Its Liberty views have release 1.1's pins and arcs, and their
+values moved with the new placement (``scripts/compare_liberty.py`` on the two
+views of each corner, the value at the smallest slew and load):
 
 .. list-table::
    :header-rows: 1
@@ -77,50 +156,38 @@ given beside them.
      - Change, slow
      - Change, typical
      - Change, fast
-     - Least closure, slow, 1.1 and 2.0
    * - ``clk`` to ``out_data`` (32 arcs)
      - -0.93 to +2.08 ns
      - -0.54 to +1.18 ns
      - -0.32 to +0.66 ns
-     - egress latest 3.90 and 3.23 ns
    * - ``clk`` to ``out_valid``, ``out_start``, ``out_carrier``
      - -0.70 to +0.51 ns
      - -0.35 to +0.32 ns
      - -0.22 to +0.18 ns
-     - (with ``out_data``)
    * - ``out_ready`` setup
      - -1.90 to -1.10 ns
      - -1.20 to -0.71 ns
      - -0.79 to -0.52 ns
-     - egress setup 1.87 and 3.07 ns
    * - ``in_*`` setup
      - -0.95 to +0.74 ns
      - -0.53 to +0.43 ns
      - -0.26 to +0.30 ns
-     - ingress setup 1.74 and 2.26 ns
    * - ``in_*`` hold
      - -0.38 to +0.42 ns
      - -0.25 to +0.20 ns
      - -0.15 to +0.12 ns
-     - ingress hold (fast) 0.170 and 0.173 ns
    * - ``clk`` to ``in_ready``
      - +0.53 ns
      - +0.29 ns
      - +0.17 ns
-     - (with ``out_data``)
    * - ``tck`` to ``tdo``, ``tdo_en``
      - +0.11 to +0.33 ns
      - +0.06 to +0.19 ns
      - +0.04 to +0.11 ns
-     - TAP output earliest (fast) 0.167 and 0.257 ns
    * - ``clk`` and ``tck`` clock tree paths
      - -0.03 to -0.01 ns
      - -0.03 to +0.02 ns
      - -0.02 to +0.02 ns
-     - 
-
-The egress data registers of release 2.0 stand beside the FIFO rather than
-beside their pins, so their arcs carry up to 1.5 mm of wire and two buffers.
 
 Release 1.1 is a metal-only change of release 1.0. It corrects the MBIST
 result after a request that was lowered and raised while ``rst_n`` was low,
@@ -233,11 +300,12 @@ Views
 ``make check-views`` holds the LEF to the database (size, and every pin in
 name, direction, layer and shape) and the Liberty views to the port budgets:
 with the mean arrivals above, every ingress, egress and TAP arc closes within
-the period at each corner (runs views-1, release-3 and release-5). ``make
-check-lef`` holds the abstract's size, class, origin and pins to release
-1.1's abstract, which ``make base-1.1`` rebuilds with its views. The netlist simulations of the
-sign-off (scan shift, reset, parallel MBIST and the run-tag cases) run on
-``popa_rcr.v`` as it is handed over.
+the period at each corner (``VIEWS LEF PASS`` and ``VIEWS LIB PASS: 152 ports
+in 3 views`` in release-10). ``make check-lef`` holds the abstract's size,
+class, origin and pins to release 1.1's abstract, which ``make base-1.1``
+rebuilds with its views. The netlist simulations of the sign-off (scan shift,
+reset, parallel MBIST and the run-tag cases) run on ``popa_rcr.v`` as it is
+handed over (20 of 20 passed in release-10).
 
 Outline and pins
 ----------------
@@ -303,20 +371,20 @@ up to the pins.
      - Left to the chip at 1.25 times the power
      - Run
    * - Workload (every carrier active, combining repeats)
-     - 20.867 mW
-     - 0.40% worst rail (0.51% at 1.25 times)
-     - 1.49%
-     - release-5
+     - 20.571 mW
+     - 0.339% / 0.372% (0.46% worst rail at 1.25 times)
+     - 1.54%
+     - release-10, sign-off
    * - Parallel MBIST of all 13 macros (test only)
-     - 162.5 mW
-     - 1.48% / 1.52% (1.85% / 1.90% at 1.25 times)
+     - 162.2 mW
+     - 1.480% / 1.517% (1.850% / 1.896% at 1.25 times)
      - 0.10% at 1.25 times, 0.48% at the run's own power
-     - release-5
-   * - Release 1.1: workload, parallel MBIST
-     - 26.1 mW, 163 mW
-     - 0.48%; 1.48% / 1.52%
+     - release-10, ``check-ir``
+   * - Release 2.0: workload, parallel MBIST
+     - 20.867 mW, 162.5 mW
+     - 0.40% worst rail; 1.48% / 1.52%
      - 
-     - release-3
+     - release-5
 
 The parallel MBIST run is a test mode with every macro active. Its own drop
 leaves the chip 0.48% of the 2% at the run's power, so the chip must hold the
@@ -327,7 +395,7 @@ TopMetal2 belongs to the chip, which must draw its straps and its TopMetal2
 fill over the block. The kit's rules are global to the die: TopMetal2 density
 at least 25% (TM2.c) and at most 70% (TM2.d). The block holds its own layers
 (Activ, GatPoly, Metal1 to Metal5 and TopMetal1) to the kit's density rules
-with its own fill (run density-1).
+with its own fill (``check-density``, 35 of 35 rules passed in release-10).
 
 Clocks
 ------
@@ -336,10 +404,9 @@ Clocks
 asynchronous to ``clk``) on the south edge. The port budgets below count from
 the mean arrival of each clock at the block's port registers, so the chip's
 tree must clock the block's neighbours at that arrival. ``make views`` writes
-these figures beside the Liberty views. From release 2.0 they are read at an
-ideal edge on the clock pin, with no driving cell, as the Liberty's tree arcs
-are; release 1.1's files carried the constraints' ``sg13g2_buf_8`` driver as
-well (run tck-1).
+these figures beside the Liberty views. They are read at an ideal edge on the
+clock pin, with no driving cell, as the Liberty's tree arcs are. Release 1.1's
+files carried the constraints' ``sg13g2_buf_8`` driver as well (run tck-1).
 
 .. list-table::
    :header-rows: 1
@@ -348,27 +415,28 @@ well (run tck-1).
      - Slow (1.08 V, 125 C)
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
-   * - ``clk``, mean arrival at the port registers, release 2.0
+   * - ``clk``, mean arrival at the port registers, release 2.1 (release-10)
+     - 2.576 ns
+     - 1.634 ns
+     - 1.112 ns
+   * - ``tck``, mean arrival at the TAP registers, release 2.1 (release-10)
+     - 0.362 ns
+     - 0.238 ns
+     - 0.170 ns
+   * - ``clk``, release 2.0 (release-5)
      - 2.665 ns
      - 1.691 ns
      - 1.155 ns
-   * - ``tck``, mean arrival at the TAP registers, release 2.0
+   * - ``tck``, release 2.0 (release-5)
      - 0.398 ns
      - 0.259 ns
      - 0.182 ns
-   * - ``clk``, release 1.1 (with the driving cell)
-     - 2.685 ns
-     - 1.702 ns
-     - 1.161 ns
-   * - ``tck``, release 1.1 (with the driving cell)
-     - 0.505 ns
-     - 0.317 ns
-     - 0.210 ns
 
-Over every flop and SRAM clock pin, the ``clk`` insertion at the slow corner
-is 2.28 to 2.84 ns (skew 0.56 ns) and ``tck``'s 0.48 to 0.52 ns
-(``check-clock``, release-5), within the 3.0 ns and 0.6 ns of the specification.
-Release 1.1 had 2.37 to 2.82 ns (skew 0.45 ns).
+In release-10 ``check-clock`` measured the ``clk`` insertion over every flop
+and SRAM clock pin at the slow corner as 2.229 to 2.702 ns (skew 0.473 ns)
+and ``tck``'s as 0.408 to 0.431 ns (skew 0.023 ns), within the 3.0 ns and
+0.6 ns of the specification. Release 2.0 had 2.28 to 2.84 ns (skew 0.56 ns)
+and 0.48 to 0.52 ns (release-5).
 
 Port timing
 -----------
@@ -447,11 +515,12 @@ notes give every bit.
      - BYPASS
      - 1
 
-IDCODE reads ``0x30640001`` in release 2.0 (version 3, part number
+IDCODE reads ``0x30640001`` in releases 2.0 and 2.1 (version 3, part number
 ``0x0640``, manufacturer field 0), ``0x20640001`` in release 1.1 (version 2)
-and ``0x10640001`` in release 1.0 (version 1), so software can tell the three
-apart. The value is fixed in the layout. The block's
-TAP identifies the block, not the chip.
+and ``0x10640001`` in release 1.0 (version 1). Software can therefore tell
+release 1.0, release 1.1 and the version-3 releases apart, but not release
+2.0 from release 2.1 (section Revisions). The value is fixed in the layout.
+The block's TAP identifies the block, not the chip.
 The chip puts its own TAP, with its own JEDEC IDCODE, at the device's JTAG
 pins and reaches the block's TAP behind it, in series on its TDI-TDO path or
 through its TAP selection, so that a read of the chip's IDCODE never sees the
@@ -473,6 +542,10 @@ An MBIST run tests all 13 macros in parallel with a March test:
 
 Traffic stops at the next tile boundary when a run starts, and starts again
 after the table clear that ends it, whether or not the request is still high.
+A packet held by a cut of the tile in progress is processed before the run
+(the interface notes give the order). Parts of release 2.0 and earlier hang
+in that case instead, and release 2.0 reads the same IDCODE, so every host
+must keep to the rule for version-3 parts in section Revisions.
 A request that is lowered and raised while ``rst_n`` is low starts a new run
 after the release, as long as ``clk`` runs while the request is low. On
 version 1 parts (release 1.0, IDCODE ``0x10640001``) the host must not lower
@@ -484,21 +557,20 @@ Scan
 ----
 
 Scan uses 17 chains: ``scan_in[i]`` to ``scan_out[i]`` with 340 or 341 flops
-for ``i`` = 0 to 15 on ``clk`` (5,451 flops in release 2.0, 5,449 in release
-1.1), and chain 16 of 62 flops on ``tck``, whose first two flops (``tdo`` and
+for ``i`` = 0 to 15 on ``clk`` (5,451 flops, release-10, as in release 2.0),
+and chain 16 of 62 flops on ``tck``, whose first two flops (``tdo`` and
 ``tdo_en``) take the falling edge. The tester
 holds ``scan_mode`` high for the whole test, which disables every memory and
 passes both resets straight from their pins. ``rst_n`` and ``trst_n`` are held
 high while the chains shift. Both clocks run at 20 MHz.
 
-Release 2.0 is a new netlist with two more flops (one in each bank
-channel), 35 more clock gates and new chains: their members, order and split
+Release 2.1 is a new netlist with new chains: their members, order and split
 between 340 and 341 flops follow the new placement, and the netlist names
 them. The chip's test program must generate its scan patterns again from the
-2.0 netlist (``popa_rcr.v`` of the views). The new clock gates take
-``scan_en`` as their test enable, so every gated register shifts with the
-rest. No pattern set is delivered with the block, and none was generated
-here.
+2.1 netlist (``popa_rcr.v`` of the views), as it had to for release 2.0. Every
+clock gate takes ``scan_en`` as its test enable, so every gated register
+shifts with the rest. No pattern set is delivered with the block, and none
+was generated here.
 
 Release 1.1 adds no flop and leaves the 17 chains, their order and their
 lengths as they were. Two of its changes reach the test program: the four
@@ -517,16 +589,15 @@ whole period around each change of ``scan_en``.
 Spare cells
 -----------
 
-Spare cells stand in 116 groups of nine cells in release 2.0 (103 in release
-1.1): a two-input NAND and NOR, two inverters, a two-input multiplexer, a
-flop with reset (``sg13g2_dfrbpq_1``), a buffer and the group's own tie-high
-and tie-low cells, which tie every input. No spare drives a load and none is
-on a scan chain. The map is new with the new layout. All 116 groups are
-whole and none is used, and every row site lies within 131.3 um of a whole
-group (the limit is 150 um, sites sampled every 2 um, ``check-spares``,
-release-5; 140.8 um in release 1.1). The grid is laid out for a reach of 135 um,
-so that a group that gives a cell leaves its sites within reach of its
-neighbours.
+Spare cells stand in 116 groups of nine cells in release 2.1: a two-input
+NAND and NOR, two inverters, a two-input multiplexer, a flop with reset
+(``sg13g2_dfrbpq_1``), a buffer and the group's own tie-high and tie-low
+cells, which tie every input. No spare drives a load and none is on a scan
+chain. The map is new with the new layout. All 116 groups are whole and none
+is used, and every row site lies within 129.7 um of a whole group (the limit
+is 150 um, sites sampled every 2 um, ``check-spares``, release-10; 131.3 um in
+release 2.0). The grid is laid out for a reach of 135 um, so that a group
+that gives a cell leaves its sites within reach of its neighbours.
 
 A change that connects spares names them in ``SPARE_USED`` for
 ``check-spares`` and ``make views``. A group that gives a cell is no longer
@@ -553,11 +624,11 @@ location (um), orientation and state.
 Decap
 -----
 
-Decap cells (``sg13g2_decap_4``, 32,437 cells, 14.3% of the free row area in
-release 2.0) are placed before the clock tree and topped up after the global
+Decap cells (``sg13g2_decap_4``, 32,035 cells, 14.10% of the free row area in
+release 2.1) are placed before the clock tree and topped up after the global
 route. The lowest of the 14,548 windows of 100 x 100 um (at 10 um steps) that
-hold logic has 6.55% of its row area in decap, against at least 4%
-(``check-decap``, release-5; 4.50% in release 1.1).
+hold logic has 6.11% of its row area in decap, against at least 4%
+(``check-decap``, release-10; 6.55% in release 2.0).
 
 Derivative popa_rcr_460
 -----------------------
@@ -575,8 +646,8 @@ section Supply.
    :header-rows: 1
 
    * - Item
-     - ``popa_rcr``, release 2.0
-     - ``popa_rcr_460``
+     - ``popa_rcr``, release 2.1
+     - ``popa_rcr_460``, Popa-RCR-460 1.1
    * - Carriers
      - 0 to 639, 640 to 1023 discarded with ``bad_carrier``
      - 0 to 459, 460 to 1023 discarded with ``bad_carrier``
@@ -601,32 +672,96 @@ section Supply.
 
 The interface notes give the acceptance of data beats and the MBIST register
 bit by bit. On its bench the derivative takes 168 cycles a tile back to back
-with a gap of 14.
+with a gap of 14 (release-10, as in release-7).
 
-The figures below are those of run release-7, a new clone of commit
-``2a2b0c0``, whose final layout is full-5's (final DEF sha256
-``159ad0e0...``). They come from its sign-off run, from its own checks and
-netlist simulations on that layout and on the netlist of its views, and from
-its views. The sign-off run recorded the derivative's figures and passed, with
-30 checks passed and four not applicable (frozen, rebuilt, levels and record).
-Its least slacks are +0.627 ns setup (function and MBIST modes, slow corner)
-and +0.058 ns hold (function and MBIST modes, fast corner). The first
-sign-off run of release-7, which was to write the record and sign off the
-release at once, was refused, because sign-off writes a record only in a run
-of its own. The release run that followed in the same clone compared every
-main figure with that record and ended in SIGNOFF PASS popa_rcr_460 (31
-passed, nothing open).
+Revisions of popa_rcr_460
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release is commit ``7251f4f`` (Popa-RCR-460 1.0), whose design, flow and
-sign-off inputs are those of ``2a2b0c0``. Runs release-8 (commit ``55045d1``)
-and release-9 (commit ``7251f4f``), each ``make signoff`` of both levels from
-a new clone, rebuilt the same final DEF, ended in SIGNOFF PASS popa_rcr_460
-with the release bars (31 passed, record compared) and reproduced the figures
-below. Each timing view is written in a session with that corner's libraries
-alone, from the constraints without the ports' driving cells, so the fast view
-carries the fast clock-to-output: ``out_valid`` at the smallest slew and load
-reads 1.589 ns fast, 2.418 ns typical and 3.911 ns slow from the rising
-edge of ``clk`` (release-7's and release-8's views).
+Popa-RCR-460 1.1 is the derivative's current release. It is a new layout of
+Popa-RCR-460 1.0's RTL with the parser mend of release 2.1, on a new mask set,
+made from 1.0's floorplan, pins and flow settings. It keeps 1.0's outline,
+signal pins, supply taps and port budgets, and in every other case its
+function is 1.0's, cycle for cycle. Its figures in these notes are those of run
+release-10 (commit ``4437a10``), and 1.0's those of run release-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Popa-RCR-460 1.0 (release-7)
+     - Popa-RCR-460 1.1 (release-10)
+   * - IDCODE
+     - ``0x10460001`` (version 1)
+     - ``0x10460001`` (version 1), unchanged
+   * - Tile cut by a new packet while an MBIST run is requested
+     - Traffic and the run stop until the request is lowered or ``rst_n`` is
+       asserted
+     - The held packet is processed, and the run starts after it
+   * - Power, full-load workload, typical corner
+     - 16.928 mW
+     - 16.926 mW
+   * - Least slack, setup (slow) and hold (fast), function and MBIST modes
+     - +0.627 ns, +0.058 ns
+     - +0.283 ns, +0.055 ns
+   * - LEF
+     - 
+     - Outline, pins and supply taps held to the derivative's own plan
+       (``check-abstract``, release-10), as 1.0's were. Antenna figures and
+       obstructions follow the new layout.
+   * - Liberty views
+     - 
+     - Every arc of the 152 signal ports within its budget (``check-views``,
+       release-10); the values move with the new layout (section Views of
+       popa_rcr_460)
+   * - Netlist and GDS
+     - 
+     - New; scan patterns must be generated again
+   * - Scan chains
+     - 16 chains of 318 or 319 flops on ``clk`` (5,092 flops), chain 16 of 62
+       on ``tck``
+     - 16 chains of 318 or 319 flops on ``clk`` (5,092 flops, members and
+       order from the new placement), chain 16 of 62 on ``tck``
+   * - Spare cells
+     - 114 groups, all whole, none used, every row site within 141.2 um
+     - 114 groups, all whole, none used (new map), two row sites 150.6 um
+       from a whole group (section Spare cells and decap of popa_rcr_460)
+
+Popa-RCR-460 1.0 and 1.1 both read IDCODE ``0x10460001``, and no register of
+the block tells them apart. On a 1.0 part, a tile cut by a new packet while an
+MBIST run is requested stops traffic and the run until the request is lowered
+or ``rst_n`` is asserted. A host that may meet a part reading ``0x10460001``
+must therefore keep to the rule of section Revisions: raise the MBIST request
+only while the source is stopped between packets and keep it stopped until
+done reads 1, or lower the request when done has not read 1 within 25,000
+``clk`` cycles of the Update-DR that raised it and raise it again with the
+source stopped. An idle derivative sets done at the same 20,503rd edge as
+``popa_rcr``.
+
+The sign-off run of release-10 (``signoff run signoff/popa_rcr_460.toml
+--record``) did not sign the derivative off::
+
+    ERROR faults       4 of 5 items passed, 135 s
+            error pilot_gap_long: patch exited with 1: 1 out of 2 hunks FAILED -- saving rejects to file rtl/ingress_parser.sv.rej
+    SIGNOFF FAIL popa_rcr_460 (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
+
+Every check of the layout, timing, power, equivalence and bench passed. The
+check that failed plants five faults in copies of the RTL and requires the
+bench to catch each. Four were caught. The fifth (``pilot_gap_long``, a
+longer pilot-to-data gap) could not be planted and was not run, because the
+parser's gap constant that its patch edits is now derived from the parser's
+``PILOT_GAP`` parameter. In shift mode the least slacks are +18.435 ns setup
+and +0.068 ns hold. Each timing view is written in a session with that
+corner's libraries alone, from the constraints without the ports' driving
+cells, so the fast view carries the fast clock-to-output: ``out_valid`` at the
+smallest slew and load rises 1.493 ns fast, 2.196 ns typical and 3.449 ns slow
+after the rising edge of ``clk`` (release-10's views). 1.0's views were not
+rebuilt in release-10, so their arcs were not compared with 1.1's one by one.
+
+The derivative's own checks and netlist simulations followed on the same
+layout and on the netlist of its views. ``check-spares`` missed (section Spare
+cells and decap of popa_rcr_460), and so the checks as a whole failed. Every
+other check (clock, decap, supply, MBIST drop, density, views and abstract)
+and all 18 netlist simulations passed.
 
 Views of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~
@@ -668,41 +803,41 @@ named after the derivative, into ``build/popa_rcr_460/views/``.
      - Spare cells by group: 114 groups, all whole, none used
 
 ``make DESIGN=popa_rcr_460 check-views`` holds the LEF to the database and
-the Liberty views to the port budgets, as for ``popa_rcr``. In release-7 the
+the Liberty views to the port budgets, as for ``popa_rcr``. In release-10 the
 LEF's 154 pins equal the database's terminals, and every ingress, egress and
 TAP arc of the 152 signal ports closes within the period at each corner. The
-least closures, at the mean arrivals of the views, are:
+least closures, at the mean arrivals of each release's views, are:
 
 .. list-table::
    :header-rows: 1
 
    * - Budget
-     - ``popa_rcr_460`` (release-7)
-     - Release 2.0 (release-5)
+     - Popa-RCR-460 1.1 (release-10)
+     - Popa-RCR-460 1.0 (release-7)
    * - Egress latest, slow
+     - 3.519 ns (``out_data[1]``)
      - 3.568 ns (``out_data[17]``)
-     - 3.23 ns (``out_data[19]``)
    * - Egress setup, slow
+     - 2.789 ns (``out_ready``)
      - 2.663 ns (``out_ready``)
-     - 3.07 ns (``out_ready``)
    * - Ingress setup, slow
+     - 1.314 ns (``in_carrier[7]``)
      - 2.256 ns (``in_valid``)
-     - 2.26 ns (``in_carrier[7]``)
    * - Ingress hold, fast
+     - 0.143 ns (``in_data[2]``)
      - 0.197 ns (``in_data[30]``)
-     - 0.173 ns (``in_carrier[1]``)
    * - TAP input setup, slow (``tms``, ``tdi``, ``trst_n``)
+     - 47.573 ns (``tms``)
      - 47.869 ns (``tms``)
-     - 47.158 ns (``trst_n``)
    * - TAP input hold, fast
+     - 0.166 ns (``trst_n``)
      - 0.219 ns (``trst_n``)
-     - 0.254 ns (``trst_n``)
    * - TAP output latest, slow (``tdo``, ``tdo_en``)
+     - 48.786 ns (``tdo``)
      - 48.784 ns (``tdo_en``)
-     - 48.676 ns (``tdo``)
    * - TAP output earliest, fast
+     - 0.254 ns (``tdo_en``)
      - 0.255 ns (``tdo``)
-     - 0.257 ns (``tdo_en``)
 
 The derivative has no earlier release for ``check-lef`` to compare with, so
 ``make DESIGN=popa_rcr_460 check-abstract`` holds its abstract to its own
@@ -711,7 +846,7 @@ layout configuration, every pin of its pin list
 (``flow/popa_rcr_460_pins.tsv``) must stand on the list's layer, edge and box,
 each rail must have its six TopMetal1 taps, Metal1 to TopMetal1 must be
 obstructed over the whole core, and nothing may be drawn on TopMetal2. The
-check passed in release-7 (154 pins, 152 of them from the pin list), and it
+check passed in release-10 (154 pins, 152 of them from the pin list), and it
 failed on each of 14 faulty copies of an abstract (run abstract-bad-460-1).
 
 Outline and pins of popa_rcr_460
@@ -722,8 +857,8 @@ with ``popa_rcr``'s core inset of 2.40 um (west and east) and 3.78 um (south
 and north). The pins keep ``popa_rcr``'s sides, layers, order and pitch. The
 west and east pins keep their heights, and the TAP and scan pins stand
 470.40 um further west than in ``popa_rcr``, with channel 1. Signal pins stand
-on the die edge, 0.72 um deep. The positions below are those of the abstract
-of release-7.
+on the die edge, 0.72 um deep. The positions below are those of the
+abstract, which ``check-abstract`` holds to the pin list (release-10).
 
 .. list-table::
    :header-rows: 1
@@ -780,18 +915,23 @@ macro pin, leaves the chip the rest of the specification's 2%.
      - Left to the chip at 1.25 times the power
      - Run
    * - Workload
-     - 16.928 mW
-     - 0.316% / 0.252% (0.40% worst rail, scaled to 1.25 times)
-     - 1.60%
-     - release-7, sign-off
+     - 16.926 mW
+     - 0.301% / 0.244% (0.38% worst rail, scaled to 1.25 times)
+     - 1.62%
+     - release-10, sign-off
    * - Parallel MBIST of all 11 macros (test only)
-     - 133.4 mW
-     - 1.004% / 0.897% (1.255% / 1.122% at 1.25 times)
-     - 0.745% at 1.25 times, 0.996% at the run's own power
-     - release-7, ``check-ir``
+     - 134.1 mW
+     - 1.004% / 0.899% (1.256% / 1.123% at 1.25 times)
+     - 0.744% at 1.25 times, 0.996% at the run's own power
+     - release-10, ``check-ir``
+   * - Popa-RCR-460 1.0: workload, parallel MBIST
+     - 16.928 mW, 133.4 mW
+     - 0.316% / 0.252%; 1.004% / 0.897%
+     - 
+     - release-7
 
 The block's own fill meets the kit's density rules. ``check-density`` passed
-every one of its 35 block rules in release-7, and it leaves TopMetal2's
+every one of its 35 block rules in release-10, and it leaves TopMetal2's
 rules TM2.c and TM2.d to the chip, which owns that layer over the block.
 
 Clocks of popa_rcr_460
@@ -801,7 +941,7 @@ Clocks of popa_rcr_460
 ``popa_rcr``. The port budgets count from the mean arrival of each clock at
 the block's registers, so the chip's tree must clock the derivative's
 neighbours at these arrivals, which the views give beside the Liberty
-(release-7, ideal edge at the clock pin):
+(release-10, ideal edge at the clock pin):
 
 .. list-table::
    :header-rows: 1
@@ -810,48 +950,49 @@ neighbours at these arrivals, which the views give beside the Liberty
      - Slow (1.08 V, 125 C)
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
-   * - ``clk``, mean arrival, ``popa_rcr_460``
+   * - ``clk``, mean arrival, Popa-RCR-460 1.1
+     - 2.777 ns
+     - 1.757 ns
+     - 1.186 ns
+   * - ``tck``, mean arrival, Popa-RCR-460 1.1
+     - 0.239 ns
+     - 0.155 ns
+     - 0.109 ns
+   * - ``clk``, Popa-RCR-460 1.0 (release-7)
      - 2.775 ns
      - 1.754 ns
      - 1.186 ns
-   * - ``tck``, mean arrival, ``popa_rcr_460``
+   * - ``tck``, Popa-RCR-460 1.0 (release-7)
      - 0.240 ns
      - 0.155 ns
      - 0.109 ns
-   * - ``clk``, ``popa_rcr`` release 2.0
-     - 2.665 ns
-     - 1.691 ns
-     - 1.155 ns
-   * - ``tck``, ``popa_rcr`` release 2.0
-     - 0.398 ns
-     - 0.259 ns
-     - 0.182 ns
 
-``clk`` arrives 0.110 ns later than in release 2.0 at the slow corner
-(0.063 ns typical, 0.031 ns fast). ``tck`` arrives 0.443 ns earlier than on
-full-3 (a mean of 0.683 ns at the slow corner in run views-460-1) and 0.16 ns
-earlier than in release 2.0, because the TAP now stands at the south end of
-channel 1 beside the test pins, held there by a placement region. The MBIST
-controller is held in the slot of bank column 2 (implementation notes,
-Closure of popa_rcr_460). Over every flop and SRAM clock pin the ``clk``
-insertion at the slow corner is 2.487 to 2.919 ns (skew 0.432 ns) and
-``tck``'s 0.281 to 0.331 ns (skew 0.050 ns), within the 3.0 ns and 0.6 ns of
-the specification (``check-clock`` in release-7, with the constraints' driving
-cell on the clock ports).
+``clk`` arrives 0.201 ns later than in ``popa_rcr`` release 2.1 at the slow
+corner (0.123 ns typical, 0.074 ns fast). ``tck`` arrives 0.12 ns earlier,
+because the TAP stands at the south end of channel 1 beside the test pins,
+held there by a placement region. The MBIST controller is held in the slot of
+bank column 2 (implementation notes, Closure of popa_rcr_460). Over every flop
+and SRAM clock pin the ``clk`` insertion at the slow corner is 2.391 to
+2.941 ns (skew 0.550 ns) and ``tck``'s 0.293 to 0.331 ns (skew 0.038 ns),
+within the 3.0 ns and 0.6 ns of the specification (``check-clock`` in
+release-10, with the constraints' driving cell on the clock ports). In 1.0
+they were 2.487 to 2.919 ns (skew 0.432 ns) and 0.281 to 0.331 ns (release-7).
 
 TAP and MBIST of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The TAP, its instructions and its register layouts are ``popa_rcr``'s. IDCODE
 reads ``0x10460001``: version 1, part number ``0x0460`` and manufacturer field
-0. The netlist simulations of release-7 read it after reset and after an IR
-scan. Software tells the parts apart by all 32 bits. Version 1 of the
-derivative is not release 1.0 of ``popa_rcr`` (``0x10640001``), so software
-that decodes only the version field would take the derivative for release
-1.0. The host rule for release 1.0 parts in section TAP and MBIST does not
-apply to the derivative, whose MBIST request and run tag behave as in release
-2.0. As for ``popa_rcr``, the chip's boundary-scan description lists the
-block's TAP with this IDCODE, behind the chip's own TAP.
+0. The reset check of the netlist simulations of release-10 reads it after
+reset and after an IR scan. Software tells ``popa_rcr`` and the derivative
+apart by all 32 bits, but not Popa-RCR-460 1.0 from 1.1 (section Revisions of
+popa_rcr_460). Version 1 of the derivative is not release 1.0 of ``popa_rcr``
+(``0x10640001``), so software that decodes only the version field would take
+the derivative for release 1.0. The host rule for release 1.0 parts in section
+TAP and MBIST does not apply to the derivative, whose MBIST request and run
+tag behave as in releases 2.0 and 2.1. The rule for a cut under an MBIST
+request does. As for ``popa_rcr``, the chip's boundary-scan description lists
+the block's TAP with this IDCODE, behind the chip's own TAP.
 
 An MBIST run tests all 11 macros in parallel with the same March test:
 
@@ -861,7 +1002,7 @@ An MBIST run tests all 11 macros in parallel with the same March test:
    the Update-DR of step 1, as on ``popa_rcr``, because the 2,048-word banks
    set the run's length. After the shorter clear of the 512-word table,
    ``in_ready`` rises again at the 21,018th edge. Both counts grow by one
-   edge as on ``popa_rcr``. The netlist simulation of release-7, which polls
+   edge as on ``popa_rcr``. The netlist simulation of release-10, which polls
    the register, read done 21,140 cycles after the request.
 3. The run passed when bits 14:2 read 0. Bits 11:2 are the fail flags of
    banks 0 to 9 and bit 14 that of the table. Bits 12 and 13 always read 0.
@@ -869,8 +1010,8 @@ An MBIST run tests all 11 macros in parallel with the same March test:
    cleared when the run ended, so every carrier must be configured again.
 
 Each of the 11 macros made faulty alone was reported alone, and the four
-run-tag cases passed, in the netlist simulations of release-7. The parallel
-run draws 133.4 mW (section Supply of popa_rcr_460).
+run-tag cases passed, in the netlist simulations of release-10. The parallel
+run draws 134.1 mW (section Supply of popa_rcr_460).
 
 Scan of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~
@@ -884,13 +1025,18 @@ chip's test program must generate the derivative's patterns from
 ``popa_rcr_460.v`` of the views and cannot reuse ``popa_rcr``'s. The test
 conditions (``scan_mode``, the resets, 20 MHz on both clocks and the
 ``scan_en`` timing) are those of section Scan. The netlist simulation of
-release-7 shifted every chain of the views' netlist (375 shift cycles). No
+release-10 shifted every chain of the views' netlist (375 shift cycles). No
 pattern set is delivered with the block, and none was generated here.
 
 Spare cells and decap of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative has 114 spare groups of ``popa_rcr``'s nine cells, all whole and
-none used (release-7). Every row site lies within 141.2 um of a whole group,
-against 150 um (``check-spares``, release-7). The lowest window of logic holds
-7.23% decap, against 4% (``check-decap``, release-7).
+none used. ``check-spares`` missed in release-10. It measures from each row
+site to the far corner of the nearest whole group, so that every cell of the
+group is in reach, and two of the 226,954 sites sampled every 2 um (x 649 to
+651 um, y 39 um, by the south edge) lie 150.6 um away, against 150 um. In 1.0
+every site lay within 141.2 um (release-7). The nearest cell of a whole group
+is within 126.8 um of every site. Decap cells (39,453, 17.13% of the free
+row area) leave the lowest of the 15,118 windows of logic at 7.55% decap,
+against 4% (``check-decap``, release-10; 7.23% in 1.0).
