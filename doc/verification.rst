@@ -575,13 +575,13 @@ table collar's address inverted. The check runs in all three tops.
 Coverage and mutants of popa_rcr_100mhz
 ---------------------------------------
 
-Sign-off's function groups on the grade (``make DESIGN=popa_rcr_100mhz
-function``: lock, design, bench, coverage, mutants and faults; run ci-11, the
-CI run at commit 1ef2dce) measured 100% of lines (1,185 of 1,185) and 100% of
-branches (499 of 499), with 38 points in code that constants switch off not
-counted, and caught 30 of 30 mutants over all modules (two set aside by rule
-and redrawn) and 19 of 20 in control logic (one proved equivalent, three set
-aside). The draw reached the grade's new logic: the channel's select of a
+Sign-off's function groups on the grade (lock, design, bench, coverage,
+mutants and faults; run 100mhz-function-3, with the parser mend and the new
+cases) measured 100% of lines (1,185 of 1,185) and 100% of branches (501 of
+501), with 38 points in code that constants switch off not counted, and
+caught 30 of 30 mutants over all modules (two set aside by rule and redrawn)
+and 19 of 20 in control logic (one proved equivalent, three set aside), with
+the same survivor as run ci-11 before the mend. The draw reached the grade's new logic: the channel's select of a
 bank and half (its bank compare inverted, caught by ``frequency``), the MBIST
 address bit 10 that gives a half its phase (stuck at 1, and its compare stuck
 at 0, both caught by ``crossings``), the March element count and the halves'

@@ -956,3 +956,26 @@ Own-check runs on the final layout, outside the sign-off command:
      - views made and both checks passed; the abstract check failed on each
        bad input with its own message
      - integration notes, Derivative popa_rcr_460
+   * - hold-2.1-1
+     - the project's checkout at commit 12fae83's rules, full-12 and
+       460-full-7 (``make equivalence-2.1 check-release-2.1
+       compare-bench-2.1 compare-bench-faults`` and the derivative's four,
+       with releases rebuilt from 4437a10)
+     - both rebuilds to their checksums, both netlists EQUIVALENT, DEFs
+       ``50e4a3e4...`` and ``847258da...`` equal, GDS 16,911,585 and
+       16,662,296 records equal, bench logs 12 of 12 each, five faulty log
+       copies rejected for each level; the derivative's release was then
+       moved to e93b2a7, whose checks run in release-11
+     - verification notes, Equivalence and the RTL comparison
+   * - check-release-bad-2.1
+     - ``make check-release-2.1`` on a final DEF with one added blank, on a
+       folder without a DEF, and for the wrong level
+     - failed on each with its own message
+     - verification notes, Equivalence and the RTL comparison
+   * - 100mhz-function-3
+     - popa_rcr_100mhz with the parser mend and the new cases (``--only
+       lock,design,bench,coverage,mutants,faults -j 4``)
+     - PARTIAL, 6 passed, none failed: coverage 100% of 1,185 lines and 501
+       branches, mutants 30 of 30 and 19 of 20 (survivor 100), faults 5 of 5;
+       gap 15, tile 98
+     - verification notes, Coverage and mutants of popa_rcr_100mhz
