@@ -541,12 +541,18 @@ answered by the ``scan_mode`` case of ``mbist_fault``.
 Coverage and mutants of popa_rcr_460
 ------------------------------------
 
-Sign-off's function groups on the derivative (``signoff run
-signoff/popa_rcr_460.toml --only lock,design,bench,coverage,mutants``, run
-function_460 at commit 6923d17) measured 99.1% of lines (1,159 of 1,169) and
-96.6% of branches (459 of 475), and caught 29 of 30 mutants over all modules
-and 17 of 20 in control logic (one proved equivalent, two set aside). The
-whole run signoff-460-1 had caught 28 of 30. Its survivor in bank 3's collar
+On Popa-RCR-460 1.1, with every case and check of the body on, the sign-off
+run of release-11 measured 100% of lines (1,176) and of branches (482), and
+caught 29 of 30 mutants over all modules (one set aside) and 17 of 20 in
+control logic (two proved equivalent, two set aside). Its survivors are the
+lane's ``stage1_valid`` and the estimator's ``stage0_valid`` without their
+resets and a bank's ``read_issued`` enabled on MBIST writes, as in the table
+below, and the parser's ``gap`` without its reset, which counts down to zero
+within 15 cycles, long before ``in_ready`` first rises after the reset's table
+clear (from the RTL, not proved). Before the mend, run
+function_460 at commit 6923d17 measured 99.1% of lines and 96.6% of branches
+and caught 29 of 30 and 17 of 20; the whole run signoff-460-1 had caught 28 of
+30. Its survivor in bank 3's collar
 (``address_q[4]`` inverted, so that the bank's March runs over a permuted
 address order and still passes) is now caught: the memory models keep a
 signature of their BIST accesses in order, and the derivative's runs require
@@ -567,7 +573,8 @@ table collar's address inverted. The check runs in all three tops.
      - It loads the parser's slot-1 beat at every edge, which is low while the
        parser is in reset, so it clears at the first edge of the reset.
    * - ``bank_interface`` capture register loaded in every cycle (banks 4
-       and 9)
+       and 9), or also on MBIST writes (``active_q & ~write_q`` stuck at 1,
+       bank 9)
      - ``A_DOUT`` changes only at a read, and the channel return and the MBIST
        compare read the register only in the cycle after a read, so the word
        read is the same. Only the capture clock's power changes.
