@@ -786,6 +786,28 @@ GDS, unless the layout column names ``--only``):
        -j 4``)
      - PARTIAL: faults passed, 5 of 5 caught (314 s)
      - verification notes, Coverage and mutants of popa_rcr_100mhz
+   * - trial1-slack, trial2-slack, trial4-slack
+     - full-12, 460-full-6, 460-full-7 and 460-full-9 in the project's
+       checkout (``--only slack,electrical``)
+     - full-12 passed both (+0.456, +0.063 ns); 460-full-6 FAIL on
+       electrical (one pin at 314.6 fF against 300); 460-full-7 and 460-full-9
+       passed both (+0.283 and +0.237 ns setup)
+     - `release-10 and release-11 <release-10.rst>`_
+   * - trial1-layout
+     - full-12 (``--only rtl,equiv,antenna,routing,drc``)
+     - PARTIAL: all five passed
+     - `release-10 and release-11 <release-10.rst>`_
+   * - release-10 (both levels, ``--record``)
+     - ``make signoff`` in a clone of 4437a10; full-12 and 460-full-7
+     - PASS popa_rcr: 30 passed, record written (release 2.1's record); FAIL
+       popa_rcr_460: 29 passed, ``faults`` failed on a stale patch
+     - `release-10 and release-11 <release-10.rst>`_
+   * - release-11 (``popa_rcr`` ``--release``, derivative ``--record``)
+     - ``make signoff`` in a clone of 3ddd196; full-12 and 460-full-9
+     - PASS popa_rcr_460: 30 passed, record written (Popa-RCR-460 1.1);
+       PASS popa_rcr: 31 passed, nothing open, record compared (release
+       2.1)
+     - `release-10 and release-11 <release-10.rst>`_
 
 Own-check runs on the final layout, outside the sign-off command:
 
@@ -979,3 +1001,9 @@ Own-check runs on the final layout, outside the sign-off command:
        branches, mutants 30 of 30 and 19 of 20 (survivor 100), faults 5 of 5;
        gap 15, tile 98
      - verification notes, Coverage and mutants of popa_rcr_100mhz
+   * - ci-13
+     - ``.ci/run`` in a new clone of commit 3ddd196, empty HOME, at a lower
+       priority beside release-11's builds
+     - 22 of 22 steps passed in 1,369 s; the grade's placed DEF
+       ``2837d711...`` as place-7
+     - README, Popa-RCR 100 MHz

@@ -1,5 +1,5 @@
-release-10: release 2.1 and Popa-RCR-460 1.1
-============================================
+release-10 and release-11: release 2.1 and Popa-RCR-460 1.1
+===========================================================
 
 Releases 2.1 of ``popa_rcr`` and 1.1 of ``popa_rcr_460`` carry one mend of the
 ingress parser: a packet held by a cut is taken on the FIFO credit alone, also
@@ -115,3 +115,80 @@ its height (``flow/spare_cells.tcl``). A first version that moved such groups
 out instead (460-full-8, not kept) left the middle of the MBIST controller's
 region at 153.3 um in the flow's own final check. ``popa_rcr`` has no
 placement region, so its spare grid and layout do not change.
+
+The rest of release-10 passed. ``popa_rcr``'s record run::
+
+    PASS  frozen       4 of 4 items passed, 488 s
+    PASS  mutants      2 of 2 items passed, 796 s
+    PASS  power        4 of 4 items passed, 812 s
+    PASS  lvs          11 of 11 items passed, 2589 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_tile_cycles=97 bench_pilot_gap_cycles=14 synth_cells=49327 die_area_um2=8.3651e+06 core_area_um2=8.0966e+06 cell_area_um2=9.2185e+05 wire_length_um=4.6566e+06 power_mw=20.571 period_ns=11.764 setup_slack_ns=0.45574 hold_slack_ns=0.062654 timed_endpoints=59584 exceptions=20 excepted_endpoints=11040 max_delays_ns=198.53
+    SIGNOFF PASS popa_rcr: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its own checks and all 20 netlist simulations passed (clock 2.229 to 2.702
+ns, skew 0.473 ns; decap lowest 6.11%; spares 129.7 um; MBIST drop 1.480% and
+1.517%; density 35 of 35; views, LEF against release 1.1's and supply pins
+against release 1.1's). The derivative's own checks passed but for the spare
+reach above, and its 18 netlist simulations passed. ``make signoff`` exited
+with status 2. Its ``popa_rcr`` record is commit 3ddd196.
+
+release-11
+----------
+
+release-11 is a new clone of commit 3ddd196 at 19:31, with an empty HOME and
+an empty build folder, beside the lock's source::
+
+    make signoff SIGNOFF_ARGS_popa_rcr=--release SIGNOFF_ARGS_popa_rcr_460=--record
+
+Its recipe rebuilt release 1.1 (and with it release 1.0), release 2.1 from
+commit 4437a10 and Popa-RCR-460 1.1 from commit e93b2a7, each to its
+checksum (``6_final.def: OK``), and laid out both levels: final DEFs
+``50e4a3e4...`` (full-12) and ``cb4435e8...`` (460-full-9), as in the
+project's checkout.
+
+Derivative, ``--record``::
+
+    PASS  faults       5 of 5 items passed, 116 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_tile_cycles=168 bench_pilot_gap_cycles=14 synth_cells=40292 die_area_um2=7.2146e+06 core_area_um2=6.9815e+06 cell_area_um2=8.0985e+05 wire_length_um=4.3896e+06 power_mw=16.921 period_ns=11.764 setup_slack_ns=0.23658 hold_slack_ns=0.066909 timed_endpoints=55440 exceptions=20 excepted_endpoints=10330 max_delays_ns=198.53
+    SIGNOFF PASS popa_rcr_460: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Its own checks::
+
+    clk: 5114 sinks, insertion 2.384 to 2.930 ns, skew 0.545 ns (limits 3.0 and 0.6 ns)
+    windows of 100 um at 10 um steps: 15118 hold logic, 50202 do not, 0 under 4.0%
+    row sites sampled every 2 um: 226954, farthest 137.5 um from a whole spare group at (198.4, 825.9) um, 0 beyond 150 um
+    mbist VSS: worst drop 10.8 mV (0.899%) at u_core.gen_bank\[6\].u_bank_if.u_sram.u_macro/VSS! (1758.2, 1231.4) um over 167666 terminals, fed at 6 pins
+    DENSITY PASS: 35 of 35 rules passed; TM2.c and TM2.d are left to the chip
+    VIEWS LIB PASS: 152 ports in 3 views
+    ABSTRACT PASS: 154 pins, 152 of them from the pin list
+    check-release-460-1.1: DEF cb4435e8221b4de562fa5a00fd76ca38b7b3469dfd18a553b533f55f995f023e
+    compare_gds: 16633802 records equal but for time stamps
+    BENCH LOGS EQUAL: 12 of 12 logs equal but for the $finish place, wall time and host figures
+    scan shift PASS 4s SCAN PASS: 17 chains, 375 shift cycles
+
+with ``equivalence-460-1.1`` EQUIVALENT and all 18 netlist simulations
+passed. The derivative's record is commit b511d3d.
+
+``popa_rcr``, ``--release`` (20:41 to 21:20)::
+
+    PASS  frozen       4 of 4 items passed, 397 s
+    PASS  power        4 of 4 items passed, 644 s
+    PASS  drc          3 of 3 items passed, 2046 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS popa_rcr: 31 passed; not applicable: rebuilt, levels, faults
+
+Its own checks repeated release-10's figures line for line (clock 2.229 to
+2.702 ns, skew 0.473 ns; decap, 0 of 14,548 windows under 4%; spares 129.7 um;
+MBIST drop 1.480% and 1.517%) and passed, with ``SUPPLY PINS PASS``,
+``DENSITY PASS: 35 of 35 rules``, ``VIEWS LIB PASS: 152 ports in 3 views``,
+``LEF PINS EQUAL``, ``equivalence-2.1`` EQUIVALENT, ``check-release-2.1: DEF
+50e4a3e4...`` with 16,911,585 GDS records equal and ``BENCH LOGS EQUAL: 12 of
+12``. All 20 netlist simulations passed (17 chains with 397 shift cycles, the
+reset check, the clean MBIST run, each of 13 macros faulty alone, 4 run-tag
+cases). ``make signoff`` exited 0 after 2 hours 3 minutes.
+
+Not run for these releases: the kit's extra DRC rules on either GDS.
