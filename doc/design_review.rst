@@ -269,8 +269,9 @@ TAP run and the netlist reset check reading ``0x10460001``.
        bench and model are unlocked so that they take the configuration.
      - ``make base-2.0`` and ``make equivalence-2.0`` (main's synthesized
        ``popa_rcr`` netlist proved against release 2.0's), both in ``make
-       signoff``; ``popa_rcr``'s sign-off with ``record`` compared and the
-       power at 20.867 mW
+       signoff`` until the parser mend, and since then ``make base-2.1`` and
+       ``make equivalence-2.1`` against release 2.1; ``popa_rcr``'s sign-off
+       with ``record`` compared
    * - 25
      - The workload run fails a frame with more than 63,750 busy cycles. The
        derivative's 460 tiles at one lane take about 77,280, so its workload
@@ -356,7 +357,7 @@ the grade's first full pass.
      - The grade's bench runs at its own exact gap;
        ``bench_max_pilot_gap_cycles`` at most 16 in sign-off; the released
        levels' bench logs compared line by line with those of their releases
-       (``make compare-bench-2.0``, ``make compare-bench-460-1.0``)
+       (``make compare-bench-2.1``, ``make compare-bench-460-1.1``)
    * - 29
      - The testbench's 1024x64 memory model treats every instance as the
        carrier table. The 24 bank halves would write into the table image,

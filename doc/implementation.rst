@@ -654,8 +654,8 @@ The derivative was closed from its first full pass (full-3) by changes to the
 fill, the clock tree, the placement of the TAP and the MBIST controller, and
 the ``scan_en`` distribution. Each is a setting of the derivative in
 ``flow/popa_rcr_460.mk`` or acts on a case that popa_rcr's layout does not
-have, and popa_rcr's final DEF and GDS stay release 2.0's
-(``make check-release-2.0``). The trials and their figures are in
+have, and popa_rcr's final DEF and GDS stayed release 2.0's until the
+parser mend of release 2.1. The trials and their figures are in
 runs/popa_rcr_460-layout-2.rst. The released layout is full-5, which repeats
 trial-4 (the final DEFs are identical).
 
