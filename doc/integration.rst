@@ -25,8 +25,9 @@ record (``--record``) and passed (``SIGNOFF PASS popa_rcr: 30 passed; not
 applicable: rebuilt, levels, faults, record``). In shift mode its least slacks
 are +19.213 ns setup and +0.071 ns hold. The own checks that followed (clock,
 decap, spares, supply, supply pins, MBIST drop, density, views and LEF) and
-all 20 netlist simulations passed. The command as a whole ended with exit
-status 2 because of the derivative (section Revisions of popa_rcr_460).
+all 20 netlist simulations passed. Run release-11, the same command in a new
+clone of commit ``3ddd196`` with popa_rcr's sign-off run held to this record
+(``--release``), signed off both levels and ended with exit status 0.
 
 .. list-table::
    :header-rows: 1
@@ -672,7 +673,7 @@ section Supply.
 
 The interface notes give the acceptance of data beats and the MBIST register
 bit by bit. On its bench the derivative takes 168 cycles a tile back to back
-with a gap of 14 (release-10, as in release-7).
+with a gap of 14 (release-11, as in release-7).
 
 Revisions of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -681,15 +682,18 @@ Popa-RCR-460 1.1 is the derivative's current release. It is a new layout of
 Popa-RCR-460 1.0's RTL with the parser mend of release 2.1, on a new mask set,
 made from 1.0's floorplan, pins and flow settings. It keeps 1.0's outline,
 signal pins, supply taps and port budgets, and in every other case its
-function is 1.0's, cycle for cycle. Its figures in these notes are those of run
-release-10 (commit ``4437a10``), and 1.0's those of run release-7.
+function is 1.0's, cycle for cycle. Its layout is 460-full-9 (commit
+``e93b2a7``, final DEF ``cb4435e8...``). Its figures in these notes are those
+of run release-11, ``make signoff`` in a new clone of commit ``3ddd196``,
+which rebuilt that layout to the same final DEF, and 1.0's those of run
+release-7.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Popa-RCR-460 1.0 (release-7)
-     - Popa-RCR-460 1.1 (release-10)
+     - Popa-RCR-460 1.1 (release-11)
    * - IDCODE
      - ``0x10460001`` (version 1)
      - ``0x10460001`` (version 1), unchanged
@@ -699,19 +703,19 @@ release-10 (commit ``4437a10``), and 1.0's those of run release-7.
      - The held packet is processed, and the run starts after it
    * - Power, full-load workload, typical corner
      - 16.928 mW
-     - 16.926 mW
+     - 16.921 mW
    * - Least slack, setup (slow) and hold (fast), function and MBIST modes
      - +0.627 ns, +0.058 ns
-     - +0.283 ns, +0.055 ns
+     - +0.237 ns, +0.067 ns
    * - LEF
      - 
      - Outline, pins and supply taps held to the derivative's own plan
-       (``check-abstract``, release-10), as 1.0's were. Antenna figures and
+       (``check-abstract``, release-11), as 1.0's were. Antenna figures and
        obstructions follow the new layout.
    * - Liberty views
      - 
      - Every arc of the 152 signal ports within its budget (``check-views``,
-       release-10); the values move with the new layout (section Views of
+       release-11); the values move with the new layout (section Views of
        popa_rcr_460)
    * - Netlist and GDS
      - 
@@ -723,8 +727,8 @@ release-10 (commit ``4437a10``), and 1.0's those of run release-7.
        order from the new placement), chain 16 of 62 on ``tck``
    * - Spare cells
      - 114 groups, all whole, none used, every row site within 141.2 um
-     - 114 groups, all whole, none used (new map), two row sites 150.6 um
-       from a whole group (section Spare cells and decap of popa_rcr_460)
+     - 120 groups, all whole, none used, every row site within 137.5 um
+       (new map, with groups beside the placement regions)
 
 Popa-RCR-460 1.0 and 1.1 both read IDCODE ``0x10460001``, and no register of
 the block tells them apart. On a 1.0 part, a tile cut by a new packet while an
@@ -737,31 +741,30 @@ done reads 1, or lower the request when done has not read 1 within 25,000
 source stopped. An idle derivative sets done at the same 20,503rd edge as
 ``popa_rcr``.
 
-The sign-off run of release-10 (``signoff run signoff/popa_rcr_460.toml
---record``) did not sign the derivative off::
+The sign-off run of release-11 (``signoff run signoff/popa_rcr_460.toml
+--record``) signed the derivative off and wrote its record::
 
-    ERROR faults       4 of 5 items passed, 135 s
-            error pilot_gap_long: patch exited with 1: 1 out of 2 hunks FAILED -- saving rejects to file rtl/ingress_parser.sv.rej
-    SIGNOFF FAIL popa_rcr_460 (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
+    PASS  faults       5 of 5 items passed, 116 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS popa_rcr_460: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-Every check of the layout, timing, power, equivalence and bench passed. The
-check that failed plants five faults in copies of the RTL and requires the
-bench to catch each. Four were caught. The fifth (``pilot_gap_long``, a
-longer pilot-to-data gap) could not be planted and was not run, because the
-parser's gap constant that its patch edits is now derived from the parser's
-``PILOT_GAP`` parameter. In shift mode the least slacks are +18.435 ns setup
-and +0.068 ns hold. Each timing view is written in a session with that
-corner's libraries alone, from the constraints without the ports' driving
-cells, so the fast view carries the fast clock-to-output: ``out_valid`` at the
-smallest slew and load rises 1.493 ns fast, 2.196 ns typical and 3.449 ns slow
-after the rising edge of ``clk`` (release-10's views). 1.0's views were not
-rebuilt in release-10, so their arcs were not compared with 1.1's one by one.
+Every check of the layout, timing, power, equivalence and bench passed, and
+each of the five faults that sign-off plants in copies of the RTL was caught.
+In shift mode the least slacks are +18.350 ns setup and +0.073 ns hold. Each
+timing view is written in a session with that corner's libraries alone, from
+the constraints without the ports' driving cells, so the fast view carries the
+fast clock-to-output: ``out_valid`` at the smallest slew and load rises
+1.491 ns fast, 2.195 ns typical and 3.452 ns slow after the rising edge of
+``clk`` (release-11's views). 1.0's views were not rebuilt in release-11, so
+their arcs were not compared with 1.1's one by one.
 
-The derivative's own checks and netlist simulations followed on the same
-layout and on the netlist of its views. ``check-spares`` missed (section Spare
-cells and decap of popa_rcr_460), and so the checks as a whole failed. Every
-other check (clock, decap, supply, MBIST drop, density, views and abstract)
-and all 18 netlist simulations passed.
+The derivative's own checks and all 18 netlist simulations that followed
+passed, on the same layout and on the netlist of its views. They cover the
+clock, decap, spares, supply, MBIST drop, density, views and abstract, and
+they hold the build to Popa-RCR-460 1.1 as rebuilt from commit ``e93b2a7``.
+The synthesized netlists are equivalent, the final DEFs are equal, the GDS
+files are equal record by record but for time stamps (16,633,802 records),
+and the bench's 12 logs are equal.
 
 Views of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~
@@ -800,10 +803,10 @@ named after the derivative, into ``build/popa_rcr_460/views/``.
      - The block's constraints by mode, written back by the timer with every
        value resolved
    * - ``popa_rcr_460_spares.txt``
-     - Spare cells by group: 114 groups, all whole, none used
+     - Spare cells by group: 120 groups, all whole, none used
 
 ``make DESIGN=popa_rcr_460 check-views`` holds the LEF to the database and
-the Liberty views to the port budgets, as for ``popa_rcr``. In release-10 the
+the Liberty views to the port budgets, as for ``popa_rcr``. In release-11 the
 LEF's 154 pins equal the database's terminals, and every ingress, egress and
 TAP arc of the 152 signal ports closes within the period at each corner. The
 least closures, at the mean arrivals of each release's views, are:
@@ -812,31 +815,31 @@ least closures, at the mean arrivals of each release's views, are:
    :header-rows: 1
 
    * - Budget
-     - Popa-RCR-460 1.1 (release-10)
+     - Popa-RCR-460 1.1 (release-11)
      - Popa-RCR-460 1.0 (release-7)
    * - Egress latest, slow
-     - 3.519 ns (``out_data[1]``)
+     - 3.545 ns (``out_carrier[3]``)
      - 3.568 ns (``out_data[17]``)
    * - Egress setup, slow
-     - 2.789 ns (``out_ready``)
+     - 2.793 ns (``out_ready``)
      - 2.663 ns (``out_ready``)
    * - Ingress setup, slow
-     - 1.314 ns (``in_carrier[7]``)
+     - 1.408 ns (``in_carrier[6]``)
      - 2.256 ns (``in_valid``)
    * - Ingress hold, fast
-     - 0.143 ns (``in_data[2]``)
+     - 0.149 ns (``in_data[2]``)
      - 0.197 ns (``in_data[30]``)
    * - TAP input setup, slow (``tms``, ``tdi``, ``trst_n``)
-     - 47.573 ns (``tms``)
+     - 47.498 ns (``tms``)
      - 47.869 ns (``tms``)
    * - TAP input hold, fast
-     - 0.166 ns (``trst_n``)
+     - 0.165 ns (``trst_n``)
      - 0.219 ns (``trst_n``)
    * - TAP output latest, slow (``tdo``, ``tdo_en``)
-     - 48.786 ns (``tdo``)
+     - 48.811 ns (``tdo``)
      - 48.784 ns (``tdo_en``)
    * - TAP output earliest, fast
-     - 0.254 ns (``tdo_en``)
+     - 0.250 ns (``tdo_en``)
      - 0.255 ns (``tdo``)
 
 The derivative has no earlier release for ``check-lef`` to compare with, so
@@ -846,7 +849,7 @@ layout configuration, every pin of its pin list
 (``flow/popa_rcr_460_pins.tsv``) must stand on the list's layer, edge and box,
 each rail must have its six TopMetal1 taps, Metal1 to TopMetal1 must be
 obstructed over the whole core, and nothing may be drawn on TopMetal2. The
-check passed in release-10 (154 pins, 152 of them from the pin list), and it
+check passed in release-11 (154 pins, 152 of them from the pin list), and it
 failed on each of 14 faulty copies of an abstract (run abstract-bad-460-1).
 
 Outline and pins of popa_rcr_460
@@ -858,7 +861,7 @@ and north). The pins keep ``popa_rcr``'s sides, layers, order and pitch. The
 west and east pins keep their heights, and the TAP and scan pins stand
 470.40 um further west than in ``popa_rcr``, with channel 1. Signal pins stand
 on the die edge, 0.72 um deep. The positions below are those of the
-abstract, which ``check-abstract`` holds to the pin list (release-10).
+abstract, which ``check-abstract`` holds to the pin list (release-11).
 
 .. list-table::
    :header-rows: 1
@@ -915,15 +918,15 @@ macro pin, leaves the chip the rest of the specification's 2%.
      - Left to the chip at 1.25 times the power
      - Run
    * - Workload
-     - 16.926 mW
-     - 0.301% / 0.244% (0.38% worst rail, scaled to 1.25 times)
+     - 16.921 mW
+     - 0.301% / 0.243% (0.38% worst rail, scaled to 1.25 times)
      - 1.62%
-     - release-10, sign-off
+     - release-11, sign-off
    * - Parallel MBIST of all 11 macros (test only)
      - 134.1 mW
      - 1.004% / 0.899% (1.256% / 1.123% at 1.25 times)
      - 0.744% at 1.25 times, 0.996% at the run's own power
-     - release-10, ``check-ir``
+     - release-11, ``check-ir``
    * - Popa-RCR-460 1.0: workload, parallel MBIST
      - 16.928 mW, 133.4 mW
      - 0.316% / 0.252%; 1.004% / 0.897%
@@ -931,7 +934,7 @@ macro pin, leaves the chip the rest of the specification's 2%.
      - release-7
 
 The block's own fill meets the kit's density rules. ``check-density`` passed
-every one of its 35 block rules in release-10, and it leaves TopMetal2's
+every one of its 35 block rules in release-11, and it leaves TopMetal2's
 rules TM2.c and TM2.d to the chip, which owns that layer over the block.
 
 Clocks of popa_rcr_460
@@ -941,7 +944,7 @@ Clocks of popa_rcr_460
 ``popa_rcr``. The port budgets count from the mean arrival of each clock at
 the block's registers, so the chip's tree must clock the derivative's
 neighbours at these arrivals, which the views give beside the Liberty
-(release-10, ideal edge at the clock pin):
+(release-11, ideal edge at the clock pin):
 
 .. list-table::
    :header-rows: 1
@@ -951,13 +954,13 @@ neighbours at these arrivals, which the views give beside the Liberty
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``, mean arrival, Popa-RCR-460 1.1
-     - 2.777 ns
-     - 1.757 ns
-     - 1.186 ns
+     - 2.780 ns
+     - 1.759 ns
+     - 1.188 ns
    * - ``tck``, mean arrival, Popa-RCR-460 1.1
-     - 0.239 ns
-     - 0.155 ns
-     - 0.109 ns
+     - 0.237 ns
+     - 0.154 ns
+     - 0.108 ns
    * - ``clk``, Popa-RCR-460 1.0 (release-7)
      - 2.775 ns
      - 1.754 ns
@@ -967,15 +970,15 @@ neighbours at these arrivals, which the views give beside the Liberty
      - 0.155 ns
      - 0.109 ns
 
-``clk`` arrives 0.201 ns later than in ``popa_rcr`` release 2.1 at the slow
-corner (0.123 ns typical, 0.074 ns fast). ``tck`` arrives 0.12 ns earlier,
+``clk`` arrives 0.204 ns later than in ``popa_rcr`` release 2.1 at the slow
+corner (0.125 ns typical, 0.076 ns fast). ``tck`` arrives 0.12 ns earlier,
 because the TAP stands at the south end of channel 1 beside the test pins,
 held there by a placement region. The MBIST controller is held in the slot of
 bank column 2 (implementation notes, Closure of popa_rcr_460). Over every flop
-and SRAM clock pin the ``clk`` insertion at the slow corner is 2.391 to
-2.941 ns (skew 0.550 ns) and ``tck``'s 0.293 to 0.331 ns (skew 0.038 ns),
+and SRAM clock pin the ``clk`` insertion at the slow corner is 2.384 to
+2.930 ns (skew 0.545 ns) and ``tck``'s 0.290 to 0.328 ns (skew 0.038 ns),
 within the 3.0 ns and 0.6 ns of the specification (``check-clock`` in
-release-10, with the constraints' driving cell on the clock ports). In 1.0
+release-11, with the constraints' driving cell on the clock ports). In 1.0
 they were 2.487 to 2.919 ns (skew 0.432 ns) and 0.281 to 0.331 ns (release-7).
 
 TAP and MBIST of popa_rcr_460
@@ -983,7 +986,7 @@ TAP and MBIST of popa_rcr_460
 
 The TAP, its instructions and its register layouts are ``popa_rcr``'s. IDCODE
 reads ``0x10460001``: version 1, part number ``0x0460`` and manufacturer field
-0. The reset check of the netlist simulations of release-10 reads it after
+0. The reset check of the netlist simulations of release-11 reads it after
 reset and after an IR scan. Software tells ``popa_rcr`` and the derivative
 apart by all 32 bits, but not Popa-RCR-460 1.0 from 1.1 (section Revisions of
 popa_rcr_460). Version 1 of the derivative is not release 1.0 of ``popa_rcr``
@@ -1002,7 +1005,7 @@ An MBIST run tests all 11 macros in parallel with the same March test:
    the Update-DR of step 1, as on ``popa_rcr``, because the 2,048-word banks
    set the run's length. After the shorter clear of the 512-word table,
    ``in_ready`` rises again at the 21,018th edge. Both counts grow by one
-   edge as on ``popa_rcr``. The netlist simulation of release-10, which polls
+   edge as on ``popa_rcr``. The netlist simulation of release-11, which polls
    the register, read done 21,140 cycles after the request.
 3. The run passed when bits 14:2 read 0. Bits 11:2 are the fail flags of
    banks 0 to 9 and bit 14 that of the table. Bits 12 and 13 always read 0.
@@ -1010,7 +1013,7 @@ An MBIST run tests all 11 macros in parallel with the same March test:
    cleared when the run ended, so every carrier must be configured again.
 
 Each of the 11 macros made faulty alone was reported alone, and the four
-run-tag cases passed, in the netlist simulations of release-10. The parallel
+run-tag cases passed, in the netlist simulations of release-11. The parallel
 run draws 134.1 mW (section Supply of popa_rcr_460).
 
 Scan of popa_rcr_460
@@ -1025,18 +1028,20 @@ chip's test program must generate the derivative's patterns from
 ``popa_rcr_460.v`` of the views and cannot reuse ``popa_rcr``'s. The test
 conditions (``scan_mode``, the resets, 20 MHz on both clocks and the
 ``scan_en`` timing) are those of section Scan. The netlist simulation of
-release-10 shifted every chain of the views' netlist (375 shift cycles). No
+release-11 shifted every chain of the views' netlist (375 shift cycles). No
 pattern set is delivered with the block, and none was generated here.
 
 Spare cells and decap of popa_rcr_460
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative has 114 spare groups of ``popa_rcr``'s nine cells, all whole and
-none used. ``check-spares`` missed in release-10. It measures from each row
-site to the far corner of the nearest whole group, so that every cell of the
-group is in reach, and two of the 226,954 sites sampled every 2 um (x 649 to
-651 um, y 39 um, by the south edge) lie 150.6 um away, against 150 um. In 1.0
-every site lay within 141.2 um (release-7). The nearest cell of a whole group
-is within 126.8 um of every site. Decap cells (39,453, 17.13% of the free
-row area) leave the lowest of the 15,118 windows of logic at 7.55% decap,
-against 4% (``check-decap``, release-10; 7.23% in 1.0).
+The derivative has 120 spare groups of ``popa_rcr``'s nine cells, all whole
+and none used. Each group planned inside a placement region keeps its place
+and has two more just outside the region's west and east sides, which 1.0's
+grid of 114 groups did not have. ``check-spares`` measures from each row site
+to the far corner of the nearest whole group, so that every cell of the group
+is in reach. Of the 226,954 sites sampled every 2 um, the farthest lies
+137.5 um away, against 150 um (``check-spares``, release-11). In 1.0 every
+site lay within 141.2 um (release-7). The nearest cell of a whole group is
+within 122.9 um of every site. Decap cells (39,406, 17.11% of the free row
+area) leave the lowest of the 15,118 windows of logic at 7.40% decap, against
+4% (``check-decap``, release-11; 7.23% in 1.0).
