@@ -20,7 +20,7 @@ Release 2.1 keeps release 2.0's outline, signal pins, supply pins and port
 budgets, and in every other case its function is release 2.0's, cycle for
 cycle, so the chip drops it in where release 2.0 stood. The figures of these
 notes for release 2.1 are those of run release-10, ``make signoff`` in a new
-clone of the release commit ``4437a10``. Its sign-off run wrote the level's
+clone of ``4437a10``, the release's design commit. Its sign-off run wrote the level's
 record (``--record``) and passed (``SIGNOFF PASS popa_rcr: 30 passed; not
 applicable: rebuilt, levels, faults, record``). In shift mode its least slacks
 are +19.213 ns setup and +0.071 ns hold. The own checks that followed (clock,
