@@ -808,6 +808,10 @@ GDS, unless the layout column names ``--only``):
        PASS popa_rcr: 31 passed, nothing open, record compared (release
        2.1)
      - `release-10 and release-11 <release-10.rst>`_
+   * - release-11 (derivative, ``--release``)
+     - release-11's derivative results, with the record of b511d3d
+     - PASS: 31 passed, nothing open, record compared (Popa-RCR-460 1.1)
+     - `release-10 and release-11 <release-10.rst>`_
 
 Own-check runs on the final layout, outside the sign-off command:
 

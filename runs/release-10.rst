@@ -191,4 +191,15 @@ MBIST drop 1.480% and 1.517%) and passed, with ``SUPPLY PINS PASS``,
 reset check, the clean MBIST run, each of 13 macros faulty alone, 4 run-tag
 cases). ``make signoff`` exited 0 after 2 hours 3 minutes.
 
+Derivative, ``signoff run signoff/popa_rcr_460.toml --release --out
+build/signoff/popa_rcr_460-release`` in the same clone on the same results,
+against the record that its ``--record`` run wrote, which is commit b511d3d's
+(21:20 to 21:57)::
+
+    PASS  drc          3 of 3 items passed, 1804 s
+    PASS  lvs          11 of 11 items passed, 1973 s
+    PASS  faults       5 of 5 items passed, 126 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS popa_rcr_460: 31 passed; not applicable: frozen, rebuilt, levels
+
 Not run for these releases: the kit's extra DRC rules on either GDS.
